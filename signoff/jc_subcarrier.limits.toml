@@ -33,3 +33,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 optional = true
+
+# outline at the specification's 58% utilization, fixed at RTL freeze (184.73 x 28.08 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5200.0

@@ -113,3 +113,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 16.0
+
+# outline of four partitions, three channels and the west and lane strips at 2:1, fixed at RTL freeze (261.47 x 130.68 um)
+[[goal]]
+figure = "die_area_um2"
+max = 34250.0
