@@ -31,14 +31,16 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk_core]
 set west_inputs [get_ports {rst_n div_sync sample_valid sample_data[*] est_strobe est_phase[*] est_timing[*] scan_in[*]}]
 set_input_delay {*}$outside -max 350 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+# the minimum delays follow the top's arrivals and hold needs at SS and FF
+# (specification, Clock plan, partition port budgets)
+set_input_delay {*}$outside -min -20 $west_inputs
 
 # east edge lanes
 set lane_outputs [get_ports {lane_valid lane_data[*]}]
 set_output_delay {*}$outside -max 600 $lane_outputs
-set_output_delay {*}$outside -min 0 $lane_outputs
+set_output_delay {*}$outside -min -65 $lane_outputs
 set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -65 [get_ports {scan_out[*]}]
 
 # clk_d2_out must leave between 200 ps before and 270 ps after the mean
 # register clock, so that the top can match it to the lane words.

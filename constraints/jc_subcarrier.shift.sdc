@@ -32,10 +32,12 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk_core]
 set inputs [get_ports {rst_n div_sync sample_valid sample_data[*] est_strobe est_phase[*] est_timing[*] scan_in[*]}]
 set_input_delay {*}$outside -max 4000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# the minimum delays are those of the functional mode: the top's tree is the
+# same in shift (specification, Clock plan, partition port budgets)
+set_input_delay {*}$outside -min -20 $inputs
 set outputs [get_ports {lane_valid lane_data[*] scan_out[*]}]
 set_output_delay {*}$outside -max 4000 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min -65 $outputs
 
 # clk_d2_out carries clk_core from the root of the tree in shift, so it may
 # leave up to 1 ns ahead of the mean register clock

@@ -947,18 +947,32 @@ script checks them across the hierarchy.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 44 28 28
 
    * - Partition ports
-     - Port delay
+     - Maximum delay
+     - Minimum delay
    * - ``rst_n``, ``div_sync``, ``sample_valid``, ``sample_data``,
-       ``est_strobe``, ``est_phase``, ``est_timing``
+       ``est_strobe``, ``est_phase``, ``est_timing``, ``scan_in``
      - input 350 ps
-   * - ``lane_valid``, ``lane_data``
+     - input -20 ps
+   * - ``lane_valid``, ``lane_data``, ``scan_out``
      - output 600 ps
+     - output -65 ps
    * - ``clk_d2_out``
-     - output 700 ps at most and 200 ps at least, so that it leaves within 200
-       ps before and 270 ps after the mean register clock
+     - output 700 ps
+     - output 200 ps, so that it leaves within 200 ps before and 270 ps
+       after the mean register clock
+
+The minimum delays are the hold side of the same split, taken from the flat
+timing of the first routed top (run record "Flat timing and clock report").
+There the top's inputs reached a partition no earlier than 23.5 ps after its
+mean register clock at SS, but up to 14.8 ps before it at FF, so the inputs
+take -20 ps. The top's lane registers need a lane word to stay 58.5 ps (SS)
+and 37.3 ps (FF) after the partition's mean register clock, so the outputs
+take -65 ps. Each minimum keeps about 5 ps for the difference between a
+partition timed alone and timed flat. Shift mode uses the same minimum delays,
+because the top's tree is the same in both modes, and 4,000 ps as the maximum.
 
 Power grid
 ----------

@@ -96,11 +96,22 @@ module jc_gearbox (
     end
   end
 
-  // one word of buffer is enough because words complete at most every other cycle
+  // one word of buffer is enough because words complete at most every other cycle.
+  // The check starts at the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!flush && !word_load && complete) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !flush && !word_load && complete) begin
       assert (!buffer_valid);
     end
   end
+`endif
 
 endmodule

@@ -3,8 +3,8 @@ design = "designs/jc_subcarrier.json"
 
 [files]
 synth = "build/flow/jc_subcarrier/results/asap7/jc_subcarrier/base/1_2_yosys.v"
-odb = "build/flow/jc_subcarrier/results/asap7/jc_subcarrier/base/6_final.odb"
-gds = "build/flow/jc_subcarrier/results/asap7/jc_subcarrier/base/6_final.gds"
+odb = "build/flow/jc_subcarrier/results/asap7/jc_subcarrier/eco/6_final.odb"
+gds = "build/flow/jc_subcarrier/results/asap7/jc_subcarrier/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,12 +22,12 @@ load_ff = 4
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.065, 0.6]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.065, 0.6]
 
 [[timing.port]]
 name = "clk_d2_out"
@@ -42,13 +42,13 @@ output_ns = [1.0, 4.0]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [-0.02, 0.35]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [-0.02, 4.0]
+output_ns = [-0.065, 4.0]
 
 [[timing.offset]]
 name = ["u_divider/d2_q*"]
