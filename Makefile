@@ -11,16 +11,23 @@ PART_DIR := $(BUILD)/flow/jc_subcarrier
 TOP_DIR := $(BUILD)/flow/jc_top
 PART_RESULTS := $(PART_DIR)/results/asap7/jc_subcarrier/base
 TOP_RESULTS := $(TOP_DIR)/results/asap7/jc_top/base
+PART_FINAL := $(PART_DIR)/results/asap7/jc_subcarrier/eco
+TOP_FINAL := $(TOP_DIR)/results/asap7/jc_top/eco
+PART_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_HOLD_MARGIN ?= 5
 PART_CONFIG := flow/jc_subcarrier/config.mk
 TOP_CONFIG := flow/jc_top/config.mk
 
 .PHONY: ci test lock vectors model-test xcheck bench bench-part bench-top mutants \
 	synth-part place-part gpl-part views-part views-part-early floorplan-check early-part \
 	scan-part scan-top scan-case synth-top place-top early-top clean \
-	flat-timing clock-report floorplan-figures own-cases signoff handoff
+	flat-timing clock-report floorplan-figures own-cases gds-case signoff handoff
 
 # the test command of README.md
-ci: lock model-test vectors xcheck bench mutants gpl-part floorplan-check scan-part scan-case early-part views-part-early synth-top early-top
+ci: lock model-test vectors xcheck bench mutants gpl-part floorplan-check scan-part scan-case early-part views-part-early synth-top early-top gds-case
+
+gds-case:
+	sh tests/run_gds_partition_case.sh
 
 test: ci
 
@@ -53,7 +60,12 @@ mutants: vectors
 
 # partition flow
 PART_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(PART_CONFIG)) WORK_HOME=$(abspath $(PART_DIR))
-PART_INPUTS := $(RTL) $(PART_CONFIG) constraints flow/scripts
+FLOW_COMMON := flow/scripts/common/flow_gate.tcl flow/scripts/common/clock_layers.tcl
+ECO_SCRIPTS := flow/scripts/common/eco.mk flow/scripts/common/eco_extract.tcl flow/scripts/common/eco_repair.tcl \
+	flow/scripts/common/eco_route.tcl
+PART_INPUTS := $(RTL) $(PART_CONFIG) constraints/jc_subcarrier.func.sdc constraints/jc_subcarrier.shift.sdc \
+	$(filter-out flow/scripts/partition_views.tcl,$(wildcard flow/scripts/partition_*.tcl)) \
+	$(wildcard flow/scripts/scan_*.tcl) $(FLOW_COMMON)
 
 synth-part:
 	$(STAMP) check $(PART_DIR)/synth.stamp $(PART_INPUTS) || \
@@ -67,22 +79,19 @@ place-part: gpl-part
 	$(STAMP) check $(PART_DIR)/place.stamp $(PART_INPUTS) || \
 	  { $(PART_FLOW) place do-3_6_place_repair_timing && $(STAMP) write $(PART_DIR)/place.stamp $(PART_INPUTS); }
 
-# each corner's timing view in a session of its own
-VIEW_SOURCE ?= 3_6_place_repair_timing
-
+# each corner's timing view in a session of its own, checked for its end mark
 define part_views
 	for corner in slow fast typ; do \
-	  $(PART_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/partition_views.tcl) \
-	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(1); \
+	  rm -f $(PART_DIR)/views/jc_subcarrier_$$corner.lib && \
+	  $(PART_FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(abspath flow/scripts/partition_views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(1) && \
+	  grep -q "^}" $(PART_DIR)/views/jc_subcarrier_$$corner.lib || exit 1; \
 	done
 endef
 
-views-part: place-part
-	$(call part_views,$(VIEW_SOURCE))
-
 # views from the globally placed partition, enough for the top's synthesis in CI
 views-part-early: gpl-part
-	$(call part_views,3_3_place_gp)
+	$(call part_views,3_3_place_gp,base)
 
 floorplan-check: gpl-part
 	openroad -python -no_splash -exit scripts/check_floorplan.py --config $(PART_CONFIG) \
@@ -103,7 +112,8 @@ early-part: gpl-part
 
 # top flow
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_DIR))
-TOP_INPUTS := $(RTL) $(TOP_CONFIG) constraints flow/scripts
+TOP_INPUTS := $(RTL) $(TOP_CONFIG) constraints/jc_top.func.sdc constraints/jc_top.shift.sdc \
+	$(filter-out flow/scripts/top/gds_partition.py,$(wildcard flow/scripts/top/*)) $(FLOW_COMMON)
 
 synth-top:
 	test -f $(PART_DIR)/views/jc_subcarrier_slow.lib || { echo "the partition's views are missing: make views-part"; exit 1; }
@@ -120,6 +130,7 @@ scan-top:
 early-top: synth-top
 	signoff run signoff/jc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_top
 
+include flow/scripts/common/eco.mk
 include flow/jc_subcarrier/stages.mk
 include flow/jc_top/stages.mk
 
@@ -138,29 +149,20 @@ clock-report: signoff-top
 
 floorplan-figures: final-top
 	openroad -python -no_splash -exit scripts/floorplan_figures.py \
-	  --partition $(PART_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb
+	  --partition $(PART_FINAL)/6_final.odb --top $(TOP_FINAL)/6_final.odb
 
-own-cases:
+own-cases: gds-case
 	sh tests/run_flat_timing_case.sh
 	sh tests/run_clock_report_case.sh
 	sh tests/run_floorplan_figures_case.sh
 
 signoff: signoff-part signoff-top flat-timing clock-report floorplan-figures xcheck
-	$(MAKE) scan-part SCAN_PART_DB=$(PART_RESULTS)/6_final.odb
-	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb --block jc_subcarrier=$(PART_RESULTS)/6_final.odb \
+	$(MAKE) scan-part SCAN_PART_DB=$(PART_FINAL)/6_final.odb
+	$(PYTHON) scripts/scan_shift.py $(TOP_FINAL)/6_final.odb --block jc_subcarrier=$(PART_FINAL)/6_final.odb \
 	  --out $(BUILD)/scan_sim/jc_top_final
 	$(MAKE) own-cases scan-case
 
-# hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-
-handoff: signoff-part signoff-top views-part
-	mkdir -p $(HANDOFF)/jc_subcarrier $(HANDOFF)/jc_top
-	cp $(PART_RESULTS)/6_final.gds $(PART_DIR)/views/jc_subcarrier.lef $(PART_DIR)/views/jc_subcarrier_*.lib \
-	  $(PART_SIGNOFF)/layout/final.v $(HANDOFF)/jc_subcarrier/
-	cp $(PART_SIGNOFF)/parasitics/*.spef constraints/jc_subcarrier.*.sdc $(HANDOFF)/jc_subcarrier/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/parasitics/*.spef \
-	  constraints/jc_top.*.sdc $(HANDOFF)/jc_top/
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/vectors $(BUILD)/signoff $(BUILD)/flow

@@ -3,8 +3,8 @@ design = "designs/jc_top.json"
 
 [files]
 synth = "build/flow/jc_top/results/asap7/jc_top/base/1_2_yosys.v"
-odb = "build/flow/jc_top/results/asap7/jc_top/base/6_final.odb"
-gds = "build/flow/jc_top/results/asap7/jc_top/base/6_final.gds"
+odb = "build/flow/jc_top/results/asap7/jc_top/eco/6_final.odb"
+gds = "build/flow/jc_top/results/asap7/jc_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,7 +21,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "jc_subcarrier"
 lef = "build/flow/jc_subcarrier/views/jc_subcarrier.lef"
-gds = "build/flow/jc_subcarrier/results/asap7/jc_subcarrier/base/6_final.gds"
+gds = "build/flow/jc_subcarrier/results/asap7/jc_subcarrier/eco/6_final.gds"
 lib = { slow = "build/flow/jc_subcarrier/views/jc_subcarrier_slow.lib", fast = "build/flow/jc_subcarrier/views/jc_subcarrier_fast.lib", typical = "build/flow/jc_subcarrier/views/jc_subcarrier_typ.lib" }
 
 # scan shift runs at 100 MHz, so the functional ports get the scan ports' budget

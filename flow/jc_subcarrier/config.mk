@@ -48,8 +48,10 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
-# clock nets on M4 and M5, whose RC the tree is built with
+# clock nets on M4 and M5, whose RC the tree is built with; global routing
+# sets these layers again in each session
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/common/clock_layers.tcl
 
 # placement
 export PLACE_DENSITY = 0.68

@@ -1,7 +1,7 @@
 # partition stages after placement, each with a stamp over the same inputs as
 # the stages before it
 
-.PHONY: cts-part grt-part route-part final-part signoff-part
+.PHONY: cts-part grt-part route-part eco-part final-part signoff-part
 
 cts-part: place-part
 	$(STAMP) check $(PART_DIR)/cts.stamp $(PART_INPUTS) || \
@@ -16,14 +16,22 @@ route-part: grt-part
 	  { $(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    $(STAMP) write $(PART_DIR)/route.stamp $(PART_INPUTS); }
 
-# fill, final report, then the GDS
-final-part: route-part
-	$(STAMP) check $(PART_DIR)/final.stamp $(PART_INPUTS) || \
-	  { $(PART_FLOW) do-finish && $(PART_FLOW) do-gds && \
-	    $(STAMP) write $(PART_DIR)/final.stamp $(PART_INPUTS); }
+# hold and setup repair on the routed database, then fill, final report and GDS from it
+PART_ECO_INPUTS := $(PART_INPUTS) $(ECO_SCRIPTS)
+
+eco-part: route-part
+	$(STAMP) check $(PART_DIR)/eco.stamp $(PART_ECO_INPUTS) || \
+	  { $(call eco_flow,$(PART_FLOW),$(PART_RESULTS),$(PART_FINAL),constraints/jc_subcarrier,$(PART_ECO_HOLD_MARGIN)) && \
+	    $(STAMP) write $(PART_DIR)/eco.stamp $(PART_ECO_INPUTS); }
+
+final-part: eco-part
+	$(STAMP) check $(PART_FINAL)/final.stamp $(PART_ECO_INPUTS) || \
+	  { $(PART_FLOW) FLOW_VARIANT=eco do-finish && $(PART_FLOW) FLOW_VARIANT=eco do-gds && \
+	    $(STAMP) write $(PART_FINAL)/final.stamp $(PART_ECO_INPUTS); }
 
 # the views are written from the routed database
 views-part: final-part
+	$(call part_views,6_final,eco)
 
 signoff-part: final-part views-part
 	signoff run signoff/jc_subcarrier.toml --out $(BUILD)/signoff/part_full -j $(THREADS)

@@ -11,7 +11,6 @@ PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/jc_subcarrier/views
 PARTITION_LEF ?= $(PARTITION_VIEWS)/jc_subcarrier.lef
 export PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/jc_subcarrier_slow.lib
 PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/jc_subcarrier_fast.lib
-PARTITION_GDS ?= $(PROJECT_DIR)/build/flow/jc_subcarrier/results/asap7/jc_subcarrier/base/6_final.gds
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -30,8 +29,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(PARTITION_LIB_SLOW)
-export GDS_ALLOW_EMPTY = fake.*
-export ADDITIONAL_GDS = $(PARTITION_GDS)
+# The partition's GDS is read into its cell after the flow's merge (gds_partition.py). The
+# flow's merge adds a second copy to every library cell and via whose name is already loaded, and
+# a pdngen via of the top that shares its name with one of the partition's but not its metal then
+# put 371 M4 rule markers inside a partition.
+export GDS_ALLOW_EMPTY = fake.*|jc_subcarrier
+export ADDITIONAL_GDS =
 
 # The platform assigns DONT_USE_CELLS after this file is read, so the list is
 # overridden here. DFFHQx4 is kept out because it has no scan twin.
@@ -61,6 +64,7 @@ export FOOTPRINT_TCL = $(TOP_SCRIPTS)/floorplan.tcl
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/common/clock_layers.tcl
 export MAX_ROUTING_LAYER = M7
 
 # placement and its timing repair

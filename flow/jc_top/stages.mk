@@ -1,19 +1,26 @@
 # top stages after placement, each with a stamp over the same inputs as the stages before it and
 # the partition's routed views and GDS
 
-.PHONY: cts-top grt-top route-top final-top signoff-top
+.PHONY: cts-top grt-top route-top eco-top final-top signoff-top
 
-TOP_STAGE_INPUTS := $(TOP_INPUTS) $(PART_DIR)/views $(PART_RESULTS)/6_final.gds
+TOP_STAGE_INPUTS := $(TOP_INPUTS) $(PART_DIR)/views
+TOP_ECO_INPUTS := $(TOP_STAGE_INPUTS) $(ECO_SCRIPTS)
+TOP_FINAL_INPUTS := $(TOP_ECO_INPUTS) $(PART_FINAL)/6_final.gds flow/scripts/top/gds_partition.py
 
-# the tree and slow-corner repair, then hold for each other corner and mode in a session of its own
-TOP_HOLD = $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/top/hold_repair.tcl)
+# the tree and slow-corner repair, then hold for each other corner and mode in a session of its
+# own, each checked for its end mark
+# top_hold(mode, corner, other settings)
+top_hold = rm -f $(TOP_RESULTS)/4_cts_$(1)_$(2).done && \
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/top/hold_repair.tcl) RUN_LOG_NAME_STEM=4_hold_$(1)_$(2) \
+	  CORNERS=$(2) HOLD_SDC=$(abspath constraints/jc_top.$(1).sdc) HOLD_STAGE=$(1)_$(2) $(3) >/dev/null && \
+	test -f $(TOP_RESULTS)/4_cts_$(1)_$(2).done
 
 cts-top: place-top
 	$(STAMP) check $(TOP_DIR)/cts.stamp $(TOP_STAGE_INPUTS) || \
 	  { $(TOP_FLOW) do-cts && \
-	    $(TOP_HOLD) RUN_LOG_NAME_STEM=4_2_hold_func_fast CORNERS=fast HOLD_SDC=$(abspath constraints/jc_top.func.sdc) HOLD_STAGE=func_fast && \
-	    $(TOP_HOLD) RUN_LOG_NAME_STEM=4_3_hold_shift_fast CORNERS=fast HOLD_SDC=$(abspath constraints/jc_top.shift.sdc) HOLD_STAGE=shift_fast && \
-	    $(TOP_HOLD) RUN_LOG_NAME_STEM=4_4_hold_shift_slow CORNERS=slow HOLD_SDC=$(abspath constraints/jc_top.shift.sdc) HOLD_STAGE=shift_slow && \
+	    $(call top_hold,func,fast) && \
+	    $(call top_hold,shift,fast,FREE_PORTS=scan_en) && \
+	    $(call top_hold,shift,slow,FREE_PORTS=scan_en) && \
 	    $(STAMP) write $(TOP_DIR)/cts.stamp $(TOP_STAGE_INPUTS); }
 
 grt-top: cts-top
@@ -25,11 +32,19 @@ route-top: grt-top
 	  { $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    $(STAMP) write $(TOP_DIR)/route.stamp $(TOP_STAGE_INPUTS); }
 
-# fill, final report, then the GDS with the partition's layout merged
-final-top: route-top
-	$(STAMP) check $(TOP_DIR)/final.stamp $(TOP_STAGE_INPUTS) || \
-	  { $(TOP_FLOW) do-finish && $(TOP_FLOW) do-gds && \
-	    $(STAMP) write $(TOP_DIR)/final.stamp $(TOP_STAGE_INPUTS); }
+# hold and setup repair on the routed database, then fill, final report and the GDS with the
+# partition's layout merged
+eco-top: route-top
+	$(STAMP) check $(TOP_DIR)/eco.stamp $(TOP_ECO_INPUTS) || \
+	  { $(call eco_flow,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_FINAL),constraints/jc_top,$(TOP_ECO_HOLD_MARGIN)) && \
+	    $(STAMP) write $(TOP_DIR)/eco.stamp $(TOP_ECO_INPUTS); }
+
+final-top: eco-top
+	$(STAMP) check $(TOP_FINAL)/final.stamp $(TOP_FINAL_INPUTS) || \
+	  { $(TOP_FLOW) FLOW_VARIANT=eco do-finish && $(TOP_FLOW) FLOW_VARIANT=eco do-gds && \
+	    $(PYTHON) flow/scripts/top/gds_partition.py --merged $(TOP_FINAL)/6_1_merged.gds \
+	      --macro jc_subcarrier=$(PART_FINAL)/6_final.gds --out $(TOP_FINAL)/6_final.gds && \
+	    $(STAMP) write $(TOP_FINAL)/final.stamp $(TOP_FINAL_INPUTS); }
 
 # the partition's whole run must have passed first, which the check levels reads
 signoff-top: final-top

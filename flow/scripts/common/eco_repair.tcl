@@ -1,0 +1,90 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+remove_fillers
+
+# routed parasitics first, so that at_mean_arrival in the constraints takes the
+# routed tree's arrivals, as sign-off does
+read_spef $::env(RESULTS_DIR)/eco_$::env(ECO_STAGE).spef
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# With scan_en held at 1, OpenSTA passes no rising edge through a clock gate, which would leave
+# the registers behind the gates without repair in shift. Those ports are left free here.
+if { [env_var_exists_and_non_empty FREE_PORTS] } {
+  unset_case_analysis [get_ports $::env(FREE_PORTS)]
+}
+puts "eco $::env(ECO_STAGE) before: setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"
+
+# each net's pins and each cell's master and place, to find what the repair touches
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+set before [net_pins $block]
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# the HB4xp67 delay cell is allowed, as in the tree stage's hold repair
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $old_cells $name] || [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  if { [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed lose their wires and are routed again
+set after [net_pins $block]
+set touched {}
+dict for {name pins} $after {
+  if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
+    continue
+  }
+  lappend touched $name
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+set stream [open $::env(RESULTS_DIR)/eco_nets.txt a]
+puts $stream [join $touched "\n"]
+close $stream
+puts "eco $::env(ECO_STAGE): [llength $touched] nets to route again"
+
+puts "eco $::env(ECO_STAGE) after, touched nets unextracted: setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"
+orfs_write_db $::env(ECO_DB)
+close [open $::env(RESULTS_DIR)/eco_$::env(ECO_STAGE).done w]

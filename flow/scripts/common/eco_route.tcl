@@ -1,0 +1,54 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS_COMMON)/clock_layers.tcl
+set block [ord::get_db_block]
+
+# nets that the repair sessions touched
+# Each is disconnected and connected again at one pin, so that incremental global routing takes
+# it up. The detailed router of a new session does not keep the wires that it finds, so every
+# signal wire goes and the whole design is routed again on the updated guides.
+set stream [open $::env(RESULTS_DIR)/eco_nets.txt]
+set names [lsort -unique [split [string trim [read $stream]] "\n"]]
+close $stream
+set touched {}
+foreach name $names {
+  set net [$block findNet $name]
+  if { $name ne "" && $net ne "NULL" && [llength [$net getITerms]] > 0 } {
+    lappend touched $net
+  }
+}
+puts "eco route: [llength $touched] nets changed"
+
+if { [llength $touched] > 0 } {
+  global_route -start_incremental
+  foreach net $touched {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$arguments
+  if { [repair_antennas] } {
+    detailed_route {*}$arguments
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if { ![design_is_routed] } {
+    error "the ECO left unrouted nets"
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+close [open $::env(RESULTS_DIR)/eco_route.done w]
