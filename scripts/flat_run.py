@@ -205,28 +205,74 @@ def flat_timing(arguments):
     return report, failures
 
 
+def divider_table(mode, dividers, corners):
+    corners = [corner for corner in corners if corner in dividers]
+    if not corners:
+        return []
+    lines = ["", f"divider output flops ({mode}), clock arrival in ps from the clk_core pin, midpoint of early and late",
+             f"{'flop':34} {'level':6}" + "".join(
+                 f"   {corner + ' arrival':>10} {'mean':>6} {'offset':>7} {'intended':>8} {'pairs':>5}" for corner in corners)]
+    names = sorted({row[1] for corner in corners for row in dividers[corner]})
+    for name in names:
+        text = None
+        for corner in corners:
+            row = next((row for row in dividers[corner] if row[1] == name), None)
+            if row is None:
+                return [f"FAIL divider flop {name} missing at {corner}"]
+            if text is None:
+                text = f"{name:34} {row[2]:6}"
+            text += f"   {row[3]:>10} {row[4]:>6} {row[5]:>7} {row[6]:>8} {row[7]:>5}"
+        lines.append(text)
+    lines += [
+        "mean is the mean clk_core arrival at the flops of the level (top or partition copy), offset the",
+        "flop's arrival less that mean. Each flop is clocked from an early tap of the clk_core tree so that",
+        "the divided clock it launches reaches its registers when clk_core reaches the registers it crosses",
+        "with. The flops are therefore left out of the clk_core skew above.",
+    ]
+    if mode == "func":
+        lines += [
+            "intended is the offset at which the divided clock's mean arrival at the crossing registers equals",
+            "clk_core's at their partners. offset less intended is the mean skew of the flop's crossing pairs.",
+        ]
+    else:
+        lines.append("in shift the test clock muxes bypass the flops, so no intended offset applies.")
+    return lines
+
+
 def clock_report(arguments):
     script = os.path.join(SCRIPTS, "clock_report.tcl")
-    results = sessions(arguments, script, ("flat",), ("func",))
+    results = sessions(arguments, script, ("flat",), arguments.modes)
     failures = sum(1 for rows in results.values() if rows is None)
-    report = ["clock insertion and skew of jc_top, flat, func mode"] + describe_inputs(arguments)
-    for corner in arguments.corners:
-        rows = results.get(f"flat.func.{corner}")
-        if rows is None:
-            continue
-        report += ["", f"corner {corner}"]
-        for row in rows:
-            if row[0] != "line":
-                report.append("FAIL unread line: " + " ".join(row))
-                failures += 1
+    report = [f"clock insertion and skew of jc_top, flat, {' and '.join(arguments.modes)} mode"
+              + ("s" if len(arguments.modes) > 1 else "")] + describe_inputs(arguments)
+    for mode in arguments.modes:
+        dividers = {}
+        for corner in arguments.corners:
+            rows = results.get(f"flat.{mode}.{corner}")
+            if rows is None:
                 continue
-            report.append(" ".join(row[1:]))
-            failures += row[1] == "FAIL"
+            report += ["", f"{mode} mode, corner {corner}"]
+            for row in rows:
+                if row[0] == "divider" and len(row) == 8:
+                    dividers.setdefault(corner, []).append(row)
+                    continue
+                if row[0] != "line":
+                    report.append("FAIL unread line: " + " ".join(row))
+                    failures += 1
+                    continue
+                report.append(" ".join(row[1:]))
+                failures += row[1] == "FAIL"
+            if len(dividers.get(corner, [])) != 5:
+                report.append(f"FAIL {mode} {corner}: {len(dividers.get(corner, []))} divider output flops listed, expected 5")
+                failures += 1
+        table = divider_table(mode, dividers, arguments.corners)
+        failures += sum(line.startswith("FAIL") for line in table)
+        report += table
     verdict = "FAIL" if failures else "PASS"
-    if not failures and tuple(arguments.corners) != CORNERS:
+    if not failures and (tuple(arguments.corners) != CORNERS or tuple(arguments.modes) != MODES):
         verdict = "PARTIAL"
         failures = 1
-        report.append(f"only {', '.join(arguments.corners)} was run")
+        report.append(f"only {', '.join(arguments.modes)} at {', '.join(arguments.corners)} were run")
     report += ["", f"clock report: {verdict}"]
     return report, failures
 

@@ -12,7 +12,7 @@ if [ $# -eq 0 ]; then
     --parasitics "placement estimate"
 fi
 
-output=$(python3 scripts/flat_run.py clocks "$@" --corners SS \
+output=$(python3 scripts/flat_run.py clocks "$@" --modes func --corners SS \
   --sdc flat:func=$case_dir/late_d4.func.sdc --out $out 2>&1)
 status=$?
 echo "$output"
