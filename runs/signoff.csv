@@ -3,15 +3,15 @@ jc_subcarrier,bench_cycles,4000
 jc_subcarrier,bench_samples_per_cycle,16
 jc_subcarrier,bench_window_end_ns,3800
 jc_subcarrier,bench_window_start_ns,1000
-jc_subcarrier,cell_area_um2,2914.32
+jc_subcarrier,cell_area_um2,2955.88
 jc_subcarrier,core_area_um2,4732.32
 jc_subcarrier,die_area_um2,5187.33
 jc_subcarrier,excepted_endpoints,0
 jc_subcarrier,exceptions,4
-jc_subcarrier,hold_slack_ns,0.008639
+jc_subcarrier,hold_slack_ns,0.010344
 jc_subcarrier,period_ns,1
-jc_subcarrier,power_mw,12.2063
-jc_subcarrier,setup_slack_ns,0.089965
+jc_subcarrier,power_mw,12.3807
+jc_subcarrier,setup_slack_ns,0.056368
 jc_subcarrier,synth_cells,21135
 jc_subcarrier,timed_endpoints,7026
-jc_subcarrier,wire_length_um,81471.4
+jc_subcarrier,wire_length_um,86422.6
