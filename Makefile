@@ -80,14 +80,18 @@ place-part: gpl-part
 	  { $(PART_FLOW) place do-3_6_place_repair_timing && $(STAMP) write $(PART_DIR)/place.stamp $(PART_INPUTS); }
 
 # each corner's timing view in a session of its own, checked for its end mark
-define part_views
+# The views are written aside and copied over only where they changed, so that the top's flow,
+# which follows file dates, does not start again from its floorplan on identical views.
+part_views = rm -rf $(PART_DIR)/views_new && mkdir -p $(PART_DIR)/views $(PART_DIR)/views_new && \
 	for corner in slow fast typ; do \
-	  rm -f $(PART_DIR)/views/jc_subcarrier_$$corner.lib && \
 	  $(PART_FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(abspath flow/scripts/partition_views.tcl) \
-	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(1) && \
-	  grep -q "^}" $(PART_DIR)/views/jc_subcarrier_$$corner.lib || exit 1; \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(1) \
+	    VIEWS_DIR=$(abspath $(PART_DIR)/views_new) >/dev/null && \
+	  grep -q "^}" $(PART_DIR)/views_new/jc_subcarrier_$$corner.lib || exit 1; \
+	done && \
+	for view in $(PART_DIR)/views_new/*; do \
+	  cmp -s $$view $(PART_DIR)/views/$$(basename $$view) || cp $$view $(PART_DIR)/views/; \
 	done
-endef
 
 # views from the globally placed partition, enough for the top's synthesis in CI
 views-part-early: gpl-part

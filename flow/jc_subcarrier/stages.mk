@@ -30,8 +30,11 @@ final-part: eco-part
 	    $(STAMP) write $(PART_FINAL)/final.stamp $(PART_ECO_INPUTS); }
 
 # the views are written from the routed database
+PART_VIEW_INPUTS := $(PART_ECO_INPUTS) flow/scripts/partition_views.tcl constraints/jc_subcarrier.views.sdc
+
 views-part: final-part
-	$(call part_views,6_final,eco)
+	$(STAMP) check $(PART_DIR)/views.stamp $(PART_VIEW_INPUTS) || \
+	  { $(call part_views,6_final,eco) && $(STAMP) write $(PART_DIR)/views.stamp $(PART_VIEW_INPUTS); }
 
 signoff-part: final-part views-part
 	signoff run signoff/jc_subcarrier.toml --out $(BUILD)/signoff/part_full -j $(THREADS)
