@@ -181,6 +181,25 @@ foreach iterm [$mux getITerms] {
   }
 }
 
+# divider leaf
+# The early tap stays at the corner to keep the port net short. A leaf buffer beside the divider
+# flop takes the tap's loads, so that the long wire hangs on the tap and not on the flop's clock
+# pin, whose edge reached 66.8 ps at TT when the tap drove it over about 60 um.
+set tap_net [[[$block findInst divider_tap] findITerm Y] getNet]
+set divider_leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_SRAM_CLOCK_BUFFER)] divider_leaf]
+$divider_leaf setLocation $mux_x $mux_y
+$divider_leaf setPlacementStatus PLACED
+set leaf_net [odb::dbNet_create $block divider_leaf_net]
+$leaf_net setSigType CLOCK
+foreach iterm [$tap_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+}
+[$divider_leaf findITerm A] connect $tap_net
+[$divider_leaf findITerm Y] connect $leaf_net
+
 # SRAM clock pins
 # Each SRAM gets a leaf buffer of its own beside its clock pins, fed from the net above the nearest
 # leaf of the register tree, so that it arrives with the registers. Hung on a leaf net itself, an

@@ -4,13 +4,15 @@ source $::env(TOP_SCRIPTS)/cts.tcl
 # The resizer leaves a net under case analysis alone, so scan_en would reach every scan flop
 # straight from its port, and test_mode every test clock mux. The constants are lifted for one
 # repair_design, with a fanout limit on the two ports that makes it build a tree, and restored
-# with the constraints below. A limit on the whole design split 42 data nets into slow BUFx2
-# trees and cost 120 ps of setup.
+# with the constraints below. A fanout limit on the whole design split 42 data nets into slow
+# BUFx2 trees and cost 120 ps of setup. With a limit of 32 alone, the scan_en tree's leaves
+# reached 341 ps at SS after routing (limit 320), so the tree is built to a slew target of 75%
+# of the limit as well.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-set_max_fanout 32 $test_ports
+set_max_fanout 16 $test_ports
 estimate_parasitics -placement
-repair_design_helper
+repair_design -slew_margin 25 -cap_margin 10 -verbose
 
 # input port buffers
 # buffer_ports passed over the scan inputs that the chains were stitched to after it ran.
@@ -39,15 +41,51 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm Y] connect $buffered
   utl::info FLW 1021 "buffer added behind [$bterm getName]"
 }
+
+# output port buffers
+# buffer_ports ran before the scan chains were stitched, so a chain's last flop can drive its
+# scan output straight. Every output buffer stands at its pin, because the top's timing view
+# leaves out the wire behind it: placed by the tool, scan_out buffers drove up to 10 fF of wire
+# and the view's clock-to-output came out 93 ps early at SS.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver == "" } {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if { [string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1 } {
+    [$driver getInst] setLocation [$box xMin] [$box yMin]
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer output_$name]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block output_${name}_net]
+  $bterm disconnect
+  $bterm connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  utl::info FLW 1022 "buffer added ahead of [$bterm getName]"
+}
 global_connect
 
 # Port budgets count from the mean register arrival of the built tree, so the constraints are
 # read again before repair. Repair on ideal port timing would pad every input for hold by the
 # whole insertion delay.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
