@@ -5,7 +5,7 @@ set -u
 PYTHON=${PYTHON:-python3}
 folder=$(mktemp -d)
 trap 'rm -rf "$folder"' EXIT
-$PYTHON tests/cases/gds_partition_case.py "$folder" || exit 1
+$PYTHON tests/cases/gds_partition/make_layouts.py "$folder" || exit 1
 step="$PYTHON flow/scripts/top/gds_partition.py"
 
 if ! $step --merged "$folder/merged.gds" --macro jc_subcarrier="$folder/partition.gds" --out "$folder/good.gds" >"$folder/good.log"; then
