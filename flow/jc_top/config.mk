@@ -68,6 +68,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/common/clock_layers.tc
 export MAX_ROUTING_LAYER = M7
 
 # placement and its timing repair
+# Every repair_design of the flow works to 80% of the slew limit. At the limit itself, nets that
+# global routing had buffered came out of detailed routing up to 9% over it.
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/post_global_place.tcl
 export TNS_END_PERCENT = 100

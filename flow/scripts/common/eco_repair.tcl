@@ -47,6 +47,10 @@ foreach inst [$block getInsts] {
 # the HB4xp67 delay cell is allowed, as in the tree stage's hold repair
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+# slew and capacitance on the routed wires first, where a level asks for it
+if { [env_var_exists_and_non_empty ECO_REPAIR_DESIGN] } {
+  repair_design -slew_margin $::env(ECO_REPAIR_DESIGN) -cap_margin $::env(ECO_REPAIR_DESIGN)
+}
 repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
 
 # only new and resized cells move

@@ -66,15 +66,20 @@ foreach bterm [$block getBTerms] {
     [$driver getInst] setLocation [$box xMin] [$box yMin]
     continue
   }
+  # The port keeps its net, which may carry the port's name, and the driver and the other loads
+  # move to a new one. Moved to a new net instead, the port left its old name on the internal
+  # net, which the written netlist then joined to the port.
   set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block $port_buffer output_$name]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set buffered [odb::dbNet_create $block output_${name}_net]
-  $bterm disconnect
-  $bterm connect $buffered
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
+  set unbuffered [odb::dbNet_create $block output_${name}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $unbuffered
+  }
+  [$buffer findITerm A] connect $unbuffered
+  [$buffer findITerm Y] connect $net
   utl::info FLW 1022 "buffer added ahead of [$bterm getName]"
 }
 global_connect
