@@ -21,7 +21,7 @@ TOP_CONFIG := flow/jc_top/config.mk
 .PHONY: ci test lock vectors model-test xcheck bench bench-part bench-top mutants \
 	synth-part place-part gpl-part views-part views-part-early floorplan-check early-part \
 	scan-part scan-top scan-case synth-top place-top early-top clean \
-	flat-timing clock-report floorplan-figures own-cases gds-case signoff handoff
+	flat-timing clock-report floorplan-figures own-cases gds-case pictures signoff handoff
 
 # the test command of README.md
 ci: lock model-test vectors xcheck bench mutants gpl-part floorplan-check scan-part scan-case early-part views-part-early synth-top early-top gds-case
@@ -153,7 +153,15 @@ clock-report: signoff-top
 
 floorplan-figures: final-top
 	openroad -python -no_splash -exit scripts/floorplan_figures.py \
-	  --partition $(PART_FINAL)/6_final.odb --top $(TOP_FINAL)/6_final.odb
+	  --partition $(PART_FINAL)/6_final.odb --partition-floorplan $(PART_RESULTS)/2_floorplan.odb \
+	  --top $(TOP_FINAL)/6_final.odb
+
+# layout pictures of both routed levels for runs/
+pictures: final-part final-top
+	LAYOUT_ODB=$(PART_FINAL)/6_final.odb LAYOUT_PNG=runs/jc_subcarrier_routed.png LAYOUT_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
+	LAYOUT_ODB=$(TOP_FINAL)/6_final.odb LAYOUT_PNG=runs/jc_top_routed.png LAYOUT_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
 own-cases: gds-case
 	sh tests/run_flat_timing_case.sh

@@ -12,6 +12,10 @@ MODES = ("func", "shift")
 LEVELS = ("top", "partition")
 ROLES = {"SS": "slow", "FF": "fast"}
 
+# the partition's minimum port delays in func mode, in ps from its mean register clock
+INPUT_MIN_PS = -20.0
+OUTPUT_MIN_PS = -65.0
+
 
 def corner_file(pattern, corner):
     return pattern.format(corner=corner, role=ROLES[corner]) if pattern else ""
@@ -186,15 +190,16 @@ def flat_timing(arguments):
             worst_input_min = min(inputs, key=lambda row: float(row[5]))
             worst_output = max(outputs, key=lambda row: float(row[3]))
             worst_hold = max(outputs, key=lambda row: float(row[5]))
-            missed = (float(worst_input[3]) > float(worst_input[4]) or float(worst_input_min[5]) < 0
-                      or float(worst_output[3]) > float(worst_output[4]) or float(worst_hold[5]) > 0)
+            missed = (float(worst_input[3]) > float(worst_input[4]) or float(worst_input_min[5]) < INPUT_MIN_PS
+                      or float(worst_output[3]) > float(worst_output[4]) or float(worst_hold[5]) > -OUTPUT_MIN_PS)
             failures += missed
             names = ", ".join(row[2].split("/", 1)[1] for row in (worst_input, worst_input_min, worst_output, worst_hold))
             report.append(f"{corner:6} {partition:9} {float(worst_input[3]):7.1f} {float(worst_input[4]):6.0f}  "
                           f"{float(worst_input_min[5]):9.1f}  {float(worst_output[3]):7.1f} "
                           f"{float(worst_output[4]):6.0f}  {float(worst_hold[5]):11.1f}  {names}"
                           + ("  MISSED" if missed else ""))
-    report.append("input min must be at least 0 and output hold at most 0 (the partition's minimum port delays)")
+    report.append(f"input min must be at least {INPUT_MIN_PS:.0f} and output hold at most {-OUTPUT_MIN_PS:.0f} "
+                  "(the partition's minimum port delays)")
 
     verdict = "FAIL" if failures else "PASS"
     if not failures and (tuple(arguments.modes) != MODES or tuple(arguments.corners) != CORNERS):

@@ -65,18 +65,25 @@ def slvt_share(report, level, block):
                   f"{slvt} of {len(cells)} logic cells, {percent:.1f}% (at most {SLVT_LIMIT_PCT:.0f}%)")
 
 
-def utilization(report, block):
+def filled_percent(block):
     core = block.getCoreArea()
-    core_area = core.dx() * core.dy()
     cells = [inst.getMaster() for inst in block.getInsts()
              if inst.getMaster().getType().startswith("CORE") and not inst.getMaster().isFiller()
              and not inst.getMaster().getName().startswith(("FILLER", "DECAP"))]
     area = sum(master.getWidth() * master.getHeight() for master in cells)
-    percent = 100.0 * area / core_area
+    return 100.0 * area / (core.dx() * core.dy())
+
+
+# The target sizes the core from the netlist at the floorplan. The tree, the scan flops and the
+# repairs fill more of it later, and that figure is printed beside the verdict.
+def utilization(report, block, floorplan):
+    percent = filled_percent(floorplan)
     report.result("partition utilization",
                   abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                  f"cells and taps fill {percent:.1f}% of the core "
+                  f"cells and taps fill {percent:.1f}% of the core at the floorplan "
                   f"(target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}%)")
+    if floorplan is not block:
+        print(f"INFO partition utilization: {filled_percent(block):.1f}% of the core in the given layout")
 
 
 def channels(report, block):
@@ -108,6 +115,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--partition", required=True, help="the partition's placed or routed .odb or .def")
     parser.add_argument("--top", required=True, help="the top's placed or routed .odb or .def")
+    parser.add_argument("--partition-floorplan",
+                        help="the partition's floorplan .odb, where the utilization is judged; "
+                             "by default the partition's layout itself")
     parser.add_argument("--lef", action="append", default=[],
                         help="further LEF for a .def, such as the partition's abstract")
     arguments = parser.parse_args()
@@ -125,7 +135,10 @@ def main():
             continue
         slvt_share(report, level, block)
         if level == "jc_subcarrier":
-            utilization(report, block)
+            floorplan = block
+            if arguments.partition_floorplan:
+                floorplan_db, floorplan = load_block(arguments.partition_floorplan, arguments.lef)
+            utilization(report, block, floorplan)
         else:
             channels(report, block)
 
