@@ -44,9 +44,9 @@ foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# the HB4xp67 delay cell is allowed, as in the tree stage's hold repair
+# The HB4xp67 delay cell stays barred here. Placed after routing, two of them on the partition
+# and several on the top got no pin access, and their nets stayed unrouted.
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 # slew and capacitance on the routed wires first, where a level asks for it
 if { [env_var_exists_and_non_empty ECO_REPAIR_DESIGN] } {
   repair_design -slew_margin $::env(ECO_REPAIR_DESIGN) -cap_margin $::env(ECO_REPAIR_DESIGN)

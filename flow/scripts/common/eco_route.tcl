@@ -43,6 +43,14 @@ if { [llength $touched] > 0 } {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   if { ![design_is_routed] } {
+    set open_nets {}
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        lappend open_nets "[$net getName] ([$net getSigType], [llength [$net getITerms]] pins)"
+      }
+    }
+    puts "eco route: [llength $open_nets] nets without wires: [lrange $open_nets 0 20]"
+    orfs_write_db $::env(RESULTS_DIR)/5_route_open.odb
     error "the ECO left unrouted nets"
   }
 }
