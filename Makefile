@@ -3,6 +3,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 BUILD := build
 THREADS ?= 6
+# extra flags of the whole sign-off runs, for example --record
+SIGNOFF_FLAGS ?=
 STAMP := $(PYTHON) scripts/stamp.py
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS)
 

@@ -37,4 +37,4 @@ views-part: final-part
 	  { $(call part_views,6_final,eco) && $(STAMP) write $(PART_DIR)/views.stamp $(PART_VIEW_INPUTS); }
 
 signoff-part: final-part views-part
-	signoff run signoff/jc_subcarrier.toml --out $(BUILD)/signoff/part_full -j $(THREADS)
+	signoff run signoff/jc_subcarrier.toml --out $(BUILD)/signoff/part_full -j $(THREADS) $(SIGNOFF_FLAGS)

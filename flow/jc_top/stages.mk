@@ -49,4 +49,4 @@ final-top: eco-top
 
 # the partition's whole run must have passed first, which the check levels reads
 signoff-top: final-top
-	signoff run signoff/jc_top.toml --out $(BUILD)/signoff/top_full -j $(THREADS)
+	signoff run signoff/jc_top.toml --out $(BUILD)/signoff/top_full -j $(THREADS) $(SIGNOFF_FLAGS)
