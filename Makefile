@@ -23,7 +23,7 @@ TOP_CONFIG := flow/jc_top/config.mk
 .PHONY: ci test lock vectors model-test xcheck bench bench-part bench-top mutants \
 	synth-part place-part gpl-part views-part views-part-early floorplan-check early-part \
 	scan-part scan-top scan-case synth-top place-top early-top clean \
-	flat-timing clock-report floorplan-figures own-cases gds-case pictures signoff handoff
+	flat-timing clock-report floorplan-figures own-inputs own-cases gds-case pictures signoff handoff
 
 # the test command of README.md
 ci: lock model-test vectors xcheck bench mutants gpl-part floorplan-check scan-part scan-case early-part views-part-early synth-top early-top gds-case
@@ -165,7 +165,18 @@ pictures: final-part final-top
 	LAYOUT_ODB=$(TOP_FINAL)/6_final.odb LAYOUT_PNG=runs/jc_top_routed.png LAYOUT_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
-own-cases: gds-case
+# placed netlists and estimated parasitics of both levels, the default inputs of the flat cases
+OWN_INPUTS := $(BUILD)/own_scripts
+
+own-inputs: final-part final-top
+	mkdir -p $(OWN_INPUTS)
+	PLACED_DB=$(PART_RESULTS)/3_place.odb PLACED_OUTPUT=$(OWN_INPUTS)/jc_subcarrier \
+	  openroad -no_init -no_splash -exit scripts/placed_inputs.tcl > $(OWN_INPUTS)/placed_jc_subcarrier.log 2>&1
+	PLACED_DB=$(TOP_RESULTS)/3_place.odb PLACED_OUTPUT=$(OWN_INPUTS)/jc_top \
+	  openroad -no_init -no_splash -exit scripts/placed_inputs.tcl > $(OWN_INPUTS)/placed_jc_top.log 2>&1
+	test -s $(OWN_INPUTS)/jc_subcarrier.placed.spef && test -s $(OWN_INPUTS)/jc_top.placed.spef
+
+own-cases: gds-case own-inputs
 	sh tests/run_flat_timing_case.sh
 	sh tests/run_clock_report_case.sh
 	sh tests/run_floorplan_figures_case.sh
