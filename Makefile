@@ -25,7 +25,7 @@ TOP_CONFIG := flow/jc_top/config.mk
 	scan-part scan-top scan-case synth-top place-top early-top clean \
 	flat-timing clock-report floorplan-figures own-inputs own-cases gds-case pictures signoff handoff
 
-# the test command of README.md
+# the test command
 ci: lock model-test vectors xcheck bench mutants gpl-part floorplan-check scan-part scan-case early-part views-part-early synth-top early-top gds-case
 
 gds-case:
@@ -129,9 +129,6 @@ synth-top:
 place-top: synth-top views-part
 	$(TOP_FLOW) place
 
-scan-top:
-	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/3_place.odb --block jc_subcarrier=$(PART_RESULTS)/3_place.odb \
-	  --out $(BUILD)/scan_sim/jc_top
 
 early-top: synth-top
 	signoff run signoff/jc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_top
@@ -158,6 +155,11 @@ floorplan-figures: final-top
 	  --partition $(PART_FINAL)/6_final.odb --partition-floorplan $(PART_RESULTS)/2_floorplan.odb \
 	  --top $(TOP_FINAL)/6_final.odb
 
+# scan shift through every chain of the routed top with its routed partitions
+scan-top: final-part final-top
+	$(PYTHON) scripts/scan_shift.py $(TOP_FINAL)/6_final.odb --block jc_subcarrier=$(PART_FINAL)/6_final.odb \
+	  --out $(BUILD)/scan_sim/jc_top_final
+
 # layout pictures of both routed levels for runs/
 pictures: final-part final-top
 	LAYOUT_ODB=$(PART_FINAL)/6_final.odb LAYOUT_PNG=runs/jc_subcarrier_routed.png LAYOUT_WIDTH=900 \
@@ -183,8 +185,7 @@ own-cases: gds-case own-inputs
 
 signoff: signoff-part signoff-top flat-timing clock-report floorplan-figures xcheck
 	$(MAKE) scan-part SCAN_PART_DB=$(PART_FINAL)/6_final.odb
-	$(PYTHON) scripts/scan_shift.py $(TOP_FINAL)/6_final.odb --block jc_subcarrier=$(PART_FINAL)/6_final.odb \
-	  --out $(BUILD)/scan_sim/jc_top_final
+	$(MAKE) scan-top
 	$(MAKE) own-cases scan-case
 
 include flow/handoff.mk

@@ -36,5 +36,5 @@ views-part: final-part
 	$(STAMP) check $(PART_DIR)/views.stamp $(PART_VIEW_INPUTS) || \
 	  { $(call part_views,6_final,eco) && $(STAMP) write $(PART_DIR)/views.stamp $(PART_VIEW_INPUTS); }
 
-signoff-part: final-part views-part
+signoff-part: final-part views-part vectors
 	signoff run signoff/jc_subcarrier.toml --out $(BUILD)/signoff/part_full -j $(THREADS) $(SIGNOFF_FLAGS)

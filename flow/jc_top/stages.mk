@@ -48,5 +48,5 @@ final-top: eco-top
 	    $(STAMP) write $(TOP_FINAL)/final.stamp $(TOP_FINAL_INPUTS); }
 
 # the partition's whole run must have passed first, which the check levels reads
-signoff-top: final-top
+signoff-top: final-top vectors
 	signoff run signoff/jc_top.toml --out $(BUILD)/signoff/top_full -j $(THREADS) $(SIGNOFF_FLAGS)
