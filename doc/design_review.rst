@@ -176,8 +176,11 @@ with the runs.
        arrival at the registers and therefore include the latency, and the flat
        timing run put every partition input within 320 to 330 ps of its 350 ps
        at SS. The same run found the minimum port delays of 0 too loose on the
-       hold side, with a flat hold miss of 2.7 ps at a lane register at FF,
-       which is open.
+       hold side, with a flat hold miss of 2.7 ps at a lane register at FF.
+       Since run 9 the minimum delays are -20 ps on the inputs and -65 ps on
+       the outputs, and the flat timing of run 11's top with run 9's
+       partitions passed at SS and FF in both modes, with +30.6 ps of setup
+       and +10.3 ps of hold.
      - Partition and top sign-off timing runs, flat timing script
 
 Surviving mutants

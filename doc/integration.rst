@@ -423,18 +423,18 @@ hold of each input at an input slew of 0, the clock-to-output at every load
 point of each output table and the clock tree paths must agree within 1 ps.
 
 Every resolved SDC is read again in a fresh session on the routed netlist with
-its SS parasitics. It must name none of the sign-off helpers, and its worst
-setup and hold slack and the setup and hold slack at every port must agree
-with the original constraints within 0.1 ps. ``tests/run_resolved_sdc_case.sh``
-shows the check failing on a changed input delay and on a file that sources the
-helpers.
+its SS parasitics. It must name none of the sign-off SDC procedures
+(``at_mean_arrival``), and its worst setup and hold slack and the setup and hold
+slack at every port must agree with the original constraints within 0.1 ps.
+``tests/run_resolved_sdc_case.sh`` shows the check failing on a changed input
+delay and on a file that sources the sign-off SDC procedures.
 
 Resolved constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 The ``func`` and ``shift`` constraints refer each port delay to the register
-nearest the mean clock arrival through a sign-off helper that the chip does not
-have. The resolved files (``LEVEL.MODE.resolved.sdc``) hold the same
+nearest the mean clock arrival through a sign-off SDC procedure that the chip
+does not have. The resolved files (``LEVEL.MODE.resolved.sdc``) hold the same
 constraints with each of these references written out as a
 ``-reference_pin`` on that register's clock pin and the clocks set
 propagated. The register is chosen at SS, while sign-off chooses one at every

@@ -309,7 +309,7 @@ CORDIC
 The input vector is x0 = I sum << 4 and y0 = Q sum << 4. Stage 1 first rotates
 the vector into the right half-plane: if x0 < 0 then x = -x0, y = -y0 and
 z = 0x8000, else x = x0, y = y0 and z = 0. Stage 1 then performs iterations 0
-to 4, stage 2 iterations 5 to 9 and stage 3 iterations 10 to 13. Iteration i
+to 4, stage 2 iterations 5 to 8 and stage 3 iterations 9 to 13. Iteration i
 is, with all values 16 bits wide and z wrapping:
 
 * if y >= 0: x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A[i]
@@ -784,7 +784,8 @@ an estimate. Both levels keep a core margin of 1.08 um inside their outline,
 the partition column has a 2 um halo above and below, the channels between
 partitions are 4 um wide and the lane strip is 6 um wide. The partition's
 aspect ratio is then chosen so that the die comes out twice as wide as it is
-tall with the top strip near 50% utilization.
+tall with the top strip near 50% utilization. Aspect ratios in this document
+are width over height.
 
 .. list-table::
    :header-rows: 1
@@ -801,7 +802,7 @@ tall with the top strip near 50% utilization.
    * - Partition core width
      - 5,379 / 26.19 = 205.42 um (3,804 sites of 0.054 um)
    * - Partition outline
-     - 207.58 x 28.35 um, aspect ratio of the core 0.1275
+     - 207.58 x 28.35 um, core aspect ratio 7.84
    * - Partition pitch
      - 28.35 + 4 = 32.35 um
    * - Top core height
@@ -870,11 +871,13 @@ that partition.
    * - Partition core at 58% utilization
      - 2,744.6 / 0.58 = 4,732 um2
    * - Partition core height
-     - 96 rows of 0.27 um = 25.92 um
+     - 96 rows of 0.27 um = 25.92 um, the even row count nearest a core
+       aspect ratio of 7
    * - Partition core width
      - 4,732 / 25.92 = 182.57 um
    * - Partition outline
-     - 184.73 x 28.08 um with 1.08 um core margins
+     - 184.73 x 28.08 um with 1.08 um core margins, outline aspect ratio
+       6.58, which must stay between 6 and 8
    * - Partition column
      - 4 x 28.08 + 3 x 4.03 um channels = 124.42 um, in a core of 128.52 um
    * - Die
@@ -883,7 +886,8 @@ that partition.
      - 67.39 - 1.08 = 66.31 um wide, holding the SRAM block (11.94 um pin
        channel between the columns) and the top's own logic
    * - Lane strip
-     - 260.39 - 252.13 = 8.26 um wide
+     - 8 um set in the flow, 260.39 - 252.13 = 8.26 um wide once the
+       partition column is snapped to the 0.432 um grid
 
 The die area to hold as a goal is therefore 261.47 x 130.68 = 34,169 um2. The
 top's own rows are about a quarter filled because the partition column sets the
@@ -943,7 +947,10 @@ words and to ``clk_d2_out`` without counting a delay twice.
 The partition's port budgets split each ``clk_core`` period between the top and
 the partition. They count from the mean clock arrival at the registers and
 therefore include the clock latency inside the partition. The flat timing
-script checks them across the hierarchy.
+script checks them across the hierarchy in ``func`` mode on the ports from
+``rst_n`` to ``est_timing`` and on ``lane_valid`` and ``lane_data``. It leaves
+the scan ports out, because they are used only in shift mode, which runs at
+100 MHz instead of 1.0 GHz.
 
 .. list-table::
    :header-rows: 1

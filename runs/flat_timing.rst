@@ -56,7 +56,8 @@ after it. The partition's own hold checks therefore assume more than the top
 gives on the inputs and less than the top needs on the outputs, and the lane
 register's flat hold miss is the result. The partition's minimum port delays
 must become about -20 ps on the inputs and -65 ps on the outputs, with the
-partition's hold repaired to them. This stays open.
+partition's hold repaired to them. Run 9 adopted these minimum delays (run
+record "Partition hold budgets and the routed ECO stage").
 
 Clock report
 ------------

@@ -9,15 +9,15 @@ Clock tree
 ----------
 
 The first tree trial on the order-2 netlist with stock settings gave 187 to
-385 ps of insertion and 198 ps of skew at SS, beyond the plan's 300 ps share
-and the 100 ps limit. The tree now starts at a BUFx24 LVT root beside the west
-``clk_core`` pin, and its wires are timed with M5's resistance instead of the
-platform's default. The divider's flop and the clock multiplexer's functional
-input are taken off ``clk_core`` before the tree is built, because balancing
-them with the registers spread the placed arrivals from 26 to 39 ps. After the
-tree, two SLVT BUFx24 buffers feed the divider from the pin, so that
-``clk_d2_out`` leaves the partition at about the time ``clk_core`` reaches the
-lane word registers.
+385 ps of insertion and 198 ps of skew at SS, beyond the specification's
+partition share of 300 ps and the 100 ps limit. The tree now starts at a BUFx24
+LVT root beside the west ``clk_core`` pin, and its wires are timed with M5's
+resistance instead of the platform's default. The divider's flop and the clock
+multiplexer's functional input are taken off ``clk_core`` before the tree is
+built, because balancing them with the registers spread the placed arrivals
+from 26 to 39 ps. After the tree, two SLVT BUFx24 buffers feed the divider from
+the pin, so that ``clk_d2_out`` leaves the partition at about the time
+``clk_core`` reaches the lane word registers.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,8 @@ lane word registers.
      - 22 ps early
 
 At the top, the pair skew is the top's wire and buffer delay from
-``u_scN/clk_d2_out`` to its lane registers less this lead, so a top delay of
-about 35 ps at SS centres it.
+``u_scN/clk_d2_out`` to its lane registers less this advance, so a top delay
+of about 35 ps at SS centres it.
 
 Stages
 ------

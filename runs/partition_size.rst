@@ -1,14 +1,14 @@
 Partition size and FARROW_ORDER
 ===============================
 
-The partition's first synthesis at the SS corner, with scan-ready flops and
-the Vt mix of the flow (LVT, RVT, SLVT), counted 36,151 cells and 4,428 um2 at
-``FARROW_ORDER`` 2, against the plan's estimate of 24,000 cells. Synthesis
-alone at the other orders gave 21,135 cells at order 1 and 52,432 at order 3.
-Order 1 is the nearest to the estimate, so it is the partition's default. The
-requirements accept linear to cubic interpolation, and the order changes
-neither the throughput nor the alignment (the interpolator's latency is fixed
-at four cycles for every order).
+The partition's first synthesis at the SS corner, with scan-ready flops and the
+Vt mix of the flow (LVT, RVT, SLVT), counted 36,151 cells and 4,428 um2 at
+``FARROW_ORDER`` 2, against the specification's estimate of 24,000 cells.
+Synthesis alone at the other orders gave 21,135 cells at order 1 and 52,432 at
+order 3. Order 1 is the nearest to the estimate, so it is the partition's
+default. The requirements accept linear to cubic interpolation, and the order
+changes neither the throughput nor the alignment (the interpolator's latency is
+fixed at four cycles for every order).
 
 Cells per unit at the first synthesis of each order (hierarchical synthesis,
 ``synth_stat.txt``):

@@ -30,7 +30,7 @@ The records named in the last column give the reports and the diagnosis.
      - not run
      - not run
      - 4,529 um2, 57.3%
-     - partition_size.rst
+     - Partition size and FARROW_ORDER
    * - 2
      - jc_subcarrier, FARROW_ORDER 1
      - placement
@@ -40,7 +40,7 @@ The records named in the last column give the reports and the diagnosis.
      - not run
      - not run
      - 2,717 um2, 57%
-     - partition_size.rst
+     - Partition size and FARROW_ORDER
    * - 3
      - jc_top, settings read by clk_d4 straight from the core domain
      - floorplan
@@ -50,7 +50,7 @@ The records named in the last column give the reports and the diagnosis.
      - not run
      - not run
      - 
-     - estimator_settings.rst
+     - Estimator settings crossing into clk_d4
    * - 4
      - jc_top on run 1's partition views
      - placement
@@ -60,7 +60,7 @@ The records named in the last column give the reports and the diagnosis.
      - 0 (trial route)
      - not run
      - 2,648 um2, 25.4% of rows
-     - top_placement.rst
+     - Top placement
    * - 5
      - jc_top on run 2's partition views (order 1)
      - placement
@@ -70,7 +70,7 @@ The records named in the last column give the reports and the diagnosis.
      - not run
      - not run
      - 2,648 um2, 19,523 cells, 10.4% SLVT
-     - top_placement.rst
+     - Top placement
    * - 6
      - jc_subcarrier, own clock tree, routed, whole sign-off run
      - sign-off
@@ -80,7 +80,7 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      - 0
      - 2,914 um2, 61.9%
-     - partition_backend.rst
+     - Partition clock tree, routing and sign-off
    * - 7
      - flat jc_top (run 8) with four routed partitions (run 6), own scripts
      - flat timing
@@ -90,9 +90,9 @@ The records named in the last column give the reports and the diagnosis.
      - 
      - 
      - 
-     - flat_timing.rst
+     - Flat timing and clock report
    * - 8
-     - jc_top, own clock tree, routed, whole sign-off run
+     - jc_top, own clock tree, routed, whole sign-off run, then its layout merged again with the partition's GDS read into the empty partition cell (lvs passed, drc not run)
      - sign-off
      - +87.7 (SS, extracted)
      - 0
@@ -100,4 +100,45 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      - 371 (doubled partition cell)
      - 25,151 um2 with macros, die 34,169 um2
-     - top_backend.rst
+     - | Top clock tree, routing and sign-off
+       | Top GDS: the partition cell drawn twice
+   * - 9
+     - jc_subcarrier, minimum port delays -20 ps in and -65 ps out, ECO stage, whole sign-off run
+     - sign-off
+     - +56.4 (SS, extracted)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 2,956 um2, 62.8%
+     - Partition hold budgets and the routed ECO stage
+   * - 10
+     - jc_top on run 9, denser M5 in the SRAM pin channel, hold passes after parasitics with scan_en free, divider leaf buffer, scan_en slew target, output buffers at pins
+     - ECO stage, stopped
+     - +59.7 (global route)
+     - 0
+     - +1.8 (func, FF), -6.2 (shift, FF) after routing
+     - 0
+     - 
+     - 
+     - Top closure by class of miss
+   * - 11
+     - jc_top on run 9, as run 10 with SRAM M5 at 1.08 um pitch and FF hold passes to 30 ps, whole sign-off run
+     - sign-off
+     - +31.2 (SS, extracted)
+     - 0
+     - +19.7 (shift, FF)
+     - 0
+     - 0
+     - die 34,169 um2
+     - Top closure by class of miss
+   * - 12
+     - jc_top on run 9, as run 11 with the output buffer keeping the port on its own net and slew repair to 80% of the limit
+     - ECO stage, stopped
+     - +5.5 (global route)
+     - 0
+     - -22.9 (func, FF) after routing, repaired by the ECO
+     - 0
+     -
+     -
+     - Top closure by class of miss

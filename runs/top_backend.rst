@@ -20,10 +20,10 @@ about 160 ps of false hold misses and stopped the repair at its buffer limit,
 so hold at FF and hold in shift mode are repaired in separate one-corner
 sessions.
 
-The flat clock report (``runs/flat_timing.rst``) on this layout gave clk_core
-insertion 486 ps at SS and 328 ps at FF (limit 595), divided clocks at most
-503 ps (limit 714), skew per domain at most 59 ps and ratio-crossing pairs at
-most 46 ps (limit 60, word to lane register at SS).
+The flat clock report (run record "Flat timing and clock report") on this
+layout gave clk_core insertion 486 ps at SS and 328 ps at FF (limit 595),
+divided clocks at most 503 ps (limit 714), skew per domain at most 59 ps and
+ratio-crossing pairs at most 46 ps (limit 60, word to lane register at SS).
 
 Stages
 ------
@@ -87,7 +87,8 @@ Causes, each entered in ``signoff/pending``:
 * DRC and LVS: the ``jc_subcarrier`` cell in the merged top GDS holds twice the
   shapes of the partition's own GDS on every layer (counted with KLayout), so
   371 M4 markers appear inside ``u_sc1`` and LVS is not traced. The first routed
-  top passed the same item, and the cause in the merge is not found.
+  top passed the same item. The cause in the merge was found later (run record
+  "Top GDS: the partition cell drawn twice").
 * Hold in shift mode (-82 ps at a scan input): the shift-mode hold pass reads the
   constraints before any parasitics, so ``at_mean_arrival`` picks a later
   reference register than sign-off does and the path is left unrepaired.

@@ -125,7 +125,7 @@ if {$scope eq "flat" && $::env(FLAT_MODE) eq "func"} {
     }
     record clock_mean $partition [format %.1f $mean] $count
 
-    # inputs: latest arrival against the budget, earliest against the hold bound of 0
+    # inputs: latest arrival against the budget, earliest against the minimum input delay
     foreach port [get_pins [lmap name $inputs {string cat $partition/ $name}]] {
       set late {}
       set early {}

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Write rtl/jc_sincos_table.sv, the rotator's quarter-wave sine and cosine table.
-
-The rotator turns each sample by the quadrant of its phase before the fine
-rotation, so the table only covers the first quadrant. The script checks that
-the quadrant folding reproduces the full table exactly.
-"""
+"""Quarter-wave sine and cosine table of the rotator."""
 
 import argparse
 import math

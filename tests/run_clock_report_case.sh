@@ -1,7 +1,5 @@
 #!/bin/sh
-# the clock report must fail on the planted clk_d4 latency in tests/cases/clock_report. The
-# inputs are the runner's own arguments, and by default the placed netlists and parasitics
-# that scripts/placed_inputs.tcl writes into build/own_scripts.
+# clock report case
 cd "$(dirname "$0")/.." || exit 1
 case_dir=tests/cases/clock_report
 out=build/own_scripts/case_clock_report

@@ -1,7 +1,5 @@
 #!/bin/sh
-# flat timing must fail on the planted late paths in tests/cases/flat_timing, and on a missing
-# parasitics file. The inputs are the runner's own arguments, and by default the placed
-# netlists and parasitics that scripts/placed_inputs.tcl writes into build/own_scripts.
+# flat timing case
 cd "$(dirname "$0")/.." || exit 1
 case_dir=tests/cases/flat_timing
 out=build/own_scripts/case_flat_timing

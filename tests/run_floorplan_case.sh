@@ -1,6 +1,5 @@
 #!/bin/sh
-# the floorplan check must reject the bad partition in tests/cases/floorplan
-# with a finding for each fault planted there.
+# floorplan check case
 cd "$(dirname "$0")/.." || exit 1
 case_dir=tests/cases/floorplan
 output=$(openroad -python -no_splash -exit scripts/check_floorplan.py \

@@ -1,6 +1,5 @@
 #!/bin/sh
-# the floorplan figures must reject the bad partition and top in tests/cases/floorplan_figures
-# with a finding for each fault planted there.
+# floorplan figures case
 cd "$(dirname "$0")/.." || exit 1
 case_dir=tests/cases/floorplan_figures
 output=$(openroad -python -no_splash -exit scripts/floorplan_figures.py \

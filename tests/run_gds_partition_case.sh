@@ -1,6 +1,5 @@
 #!/bin/sh
-# the partition GDS step must pass on matching layouts and stop on a filled partition cell and on
-# a library cell that differs between the levels
+# partition GDS case
 set -u
 PYTHON=${PYTHON:-python3}
 folder=$(mktemp -d)

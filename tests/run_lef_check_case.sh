@@ -1,7 +1,5 @@
 #!/bin/sh
-# the LEF check must pass the partition's LEF and reject the copy that
-# tests/cases/handoff_lef/faults.sed makes of it, with a finding for each fault.
-# The arguments are the LEF, GDS and routed database, by default the hand-off's.
+# LEF check case
 cd "$(dirname "$0")/.." || exit 1
 lef=${1:-build/handoff/jc_subcarrier/jc_subcarrier.lef}
 gds=${2:-build/handoff/jc_subcarrier/jc_subcarrier.gds}

@@ -1,7 +1,5 @@
 #!/bin/sh
-# the Liberty check must pass the partition's slow view and reject the copy that
-# tests/cases/handoff_liberty/faults.sed makes of it, with a finding for each fault.
-# The arguments are the slow view, the routed netlist and its SS parasitics, by default the hand-off's.
+# Liberty check case
 cd "$(dirname "$0")/.." || exit 1
 liberty=${1:-build/handoff/jc_subcarrier/jc_subcarrier_slow.lib}
 netlist=${2:-build/handoff/jc_subcarrier/jc_subcarrier.v}

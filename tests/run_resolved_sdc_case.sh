@@ -1,8 +1,5 @@
 #!/bin/sh
-# the resolved SDC check must pass the partition's resolved func constraints and reject two copies:
-# one with an input delay changed by tests/cases/handoff_sdc/input_delay.sed, and one that sources
-# the sign-off helpers again. The arguments are the routed netlist and its SS parasitics, by default
-# the hand-off's.
+# resolved SDC case
 cd "$(dirname "$0")/.." || exit 1
 netlist=${1:-build/handoff/jc_subcarrier/jc_subcarrier.v}
 spef=${2:-build/handoff/jc_subcarrier/jc_subcarrier_SS.spef}
@@ -54,7 +51,7 @@ if ! echo "$output" | grep -q "^FAIL setup:" || ! echo "$output" | grep -q "^FAI
   exit 1
 fi
 
-# the sign-off helpers sourced again
+# sign-off SDC procedures sourced again
 { echo "source /opt/signoff/sdc.tcl"; cat "$resolved"; } > "$out/helpers/jc_subcarrier.func.resolved.sdc"
 resolve check "$out/helpers/jc_subcarrier.func.resolved.sdc" "$out/helpers.txt"
 status=$?

@@ -1,6 +1,5 @@
 #!/bin/sh
-# the scan shift simulation must fail each chain broken in tests/cases/scan_shift
-# and pass the chains left intact.
+# scan shift case
 cd "$(dirname "$0")/.." || exit 1
 database=${1:-build/flow/jc_subcarrier/results/asap7/jc_subcarrier/base/3_3_place_gp.odb}
 case_dir=tests/cases/scan_shift
