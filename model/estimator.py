@@ -73,8 +73,8 @@ def cordic_first_stage(sum_i, sum_q):
 
 def cordic_phase(sum_i, sum_q):
     x, y, z = cordic_first_stage(sum_i, sum_q)
-    x, y, z = cordic_iterations(x, y, z, 5, 9)
-    return cordic_iterations(x, y, z, 10, 13)[2]
+    x, y, z = cordic_iterations(x, y, z, 5, 8)
+    return cordic_iterations(x, y, z, 9, 13)[2]
 
 
 class Cordic:
@@ -98,8 +98,8 @@ class Cordic:
             second_valid = second[3]
         self.stages = [
             cordic_first_stage(sum_i, sum_q) + (valid,),
-            cordic_iterations(*first[:3], 5, 9) + (first_valid,),
-            cordic_iterations(*second[:3], 10, 13) + (second_valid,),
+            cordic_iterations(*first[:3], 5, 8) + (first_valid,),
+            cordic_iterations(*second[:3], 9, 13) + (second_valid,),
         ]
 
 
