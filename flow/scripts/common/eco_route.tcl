@@ -6,9 +6,9 @@ source $::env(FLOW_SCRIPTS_COMMON)/clock_layers.tcl
 set block [ord::get_db_block]
 
 # nets that the repair sessions touched
-# Each is disconnected and connected again at one pin, so that incremental global routing takes
-# it up. The detailed router of a new session does not keep the wires that it finds, so every
-# signal wire goes and the whole design is routed again on the updated guides.
+# Incremental global routing in a new session gives no guides to the nets that the repair
+# sessions made, and the detailed router of a new session does not keep the wires that it finds.
+# So once any net has changed, every signal wire goes and the whole design is routed again.
 set stream [open $::env(RESULTS_DIR)/eco_nets.txt]
 set names [lsort -unique [split [string trim [read $stream]] "\n"]]
 close $stream
@@ -22,19 +22,16 @@ foreach name $names {
 puts "eco route: [llength $touched] nets changed"
 
 if { [llength $touched] > 0 } {
-  global_route -start_incremental
-  foreach net $touched {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  source $::env(FASTROUTE_TCL)
+  source $::env(FLOW_SCRIPTS_COMMON)/clock_layers.tcl
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter 64 -verbose 1]
   detailed_route {*}$arguments
