@@ -23,7 +23,7 @@ TOP_CONFIG := flow/jc_top/config.mk
 .PHONY: ci test lock vectors model-test xcheck bench bench-part bench-top mutants \
 	synth-part place-part gpl-part views-part views-part-early floorplan-check early-part \
 	scan-part scan-top scan-case synth-top place-top early-top clean \
-	flat-timing clock-report floorplan-figures own-inputs own-cases gds-case pictures signoff handoff
+	flat-timing clock-report floorplan-figures own-inputs own-cases own-checks gds-case pictures signoff handoff
 
 # the test command
 ci: lock model-test vectors xcheck bench mutants gpl-part floorplan-check scan-part scan-case early-part views-part-early synth-top early-top gds-case
@@ -143,11 +143,17 @@ TOP_SIGNOFF := $(BUILD)/signoff/top_full
 FLAT_INPUTS = --top-netlist $(TOP_SIGNOFF)/layout/final.v --partition-netlist $(PART_SIGNOFF)/layout/final.v \
 	--top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' --partition-spef '$(PART_SIGNOFF)/parasitics/{corner}.spef'
 
-flat-timing: signoff-top
+# the own checks read the sign-off runs' layouts and parasitics, and need not run them again
+signoff_outputs = test -s $(PART_SIGNOFF)/layout/final.v && test -s $(TOP_SIGNOFF)/layout/final.v || \
+	{ echo "the sign-off runs' outputs are missing: make signoff-part signoff-top"; exit 1; }
+
+flat-timing:
+	$(signoff_outputs)
 	$(PYTHON) scripts/flat_run.py timing $(FLAT_INPUTS) \
 	  --partition-lib '$(PART_DIR)/views/jc_subcarrier_{role}.lib' --report $(BUILD)/own/flat_timing.txt
 
-clock-report: signoff-top
+clock-report:
+	$(signoff_outputs)
 	$(PYTHON) scripts/flat_run.py clocks $(FLAT_INPUTS) --report $(BUILD)/own/clock_report.txt
 
 floorplan-figures: final-top
@@ -183,10 +189,13 @@ own-cases: gds-case own-inputs
 	sh tests/run_clock_report_case.sh
 	sh tests/run_floorplan_figures_case.sh
 
-signoff: signoff-part signoff-top flat-timing clock-report floorplan-figures xcheck
+own-checks: flat-timing clock-report floorplan-figures xcheck
 	$(MAKE) scan-part SCAN_PART_DB=$(PART_FINAL)/6_final.odb
 	$(MAKE) scan-top
 	$(MAKE) own-cases scan-case
+
+signoff: signoff-part signoff-top
+	$(MAKE) own-checks
 
 include flow/handoff.mk
 

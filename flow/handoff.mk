@@ -10,7 +10,9 @@ HANDOFF_SOURCES = --out $(HANDOFF) --part-results $(PART_FINAL) --part-views $(P
 	--clock-report $(BUILD)/own/clock_report.txt
 
 # The manifest is written even when a check fails, so that the failing view can be traced.
-handoff: signoff-part signoff-top views-part clock-report
+handoff: views-part
+	$(signoff_outputs)
+	test -s $(BUILD)/own/clock_report.txt || { echo "the clock report is missing: make clock-report"; exit 1; }
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	$(PYTHON) scripts/handoff_manifest.py collect $(HANDOFF_SOURCES)
 	$(MAKE) --no-print-directory handoff-views-top
@@ -64,10 +66,10 @@ handoff-check:
 	grep -h "^FAIL\|^lef check\|^liberty check [^ ]*: " $(HANDOFF)/checks/*.txt || true; exit $$status
 
 # resolved constraints
-# The hand-off SDCs source the sign-off helpers, which chip integration does not have. Each level's
+# The hand-off SDCs source the sign-off SDC procedures, which chip integration does not have. Each level's
 # func and shift SDC is read on the routed netlist with its SS parasitics and written out again with
 # every port reference resolved to a register pin. A fresh session then reads the written file, which
-# must name no helper and give every worst slack and port slack of the original within 0.1 ps.
+# must name none of them and give every worst slack and port slack of the original within 0.1 ps.
 RESOLVE = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/resolve_sdc.tcl
 
 # resolve_sdc(level, mode, Liberty of the blocks inside)

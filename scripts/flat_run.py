@@ -316,6 +316,7 @@ def main():
     text = "\n".join(report) + "\n"
     sys.stdout.write(text)
     if arguments.report:
+        os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
         with open(arguments.report, "w") as stream:
             stream.write(text)
     return 1 if failures else 0
