@@ -34,14 +34,23 @@ if {$::env(FLAT_TOP_SPEF) ne "" || $::env(FLAT_PARTITION_SPEF) ne ""} {
 # The top's constraints start clk_d2 on each u_scN/clk_d2_out pin, where the partition's
 # timing view puts it. In the flat netlist that is a hierarchical pin, and a clock started
 # there would lose the partition's divider path. Each such definition is therefore moved to
-# the output of the partition's test clock mux, where the partition's own constraints
-# define the clock. Every other definition is read as written.
+# the output of the partition's test clock mux, behind the port buffer, where the partition's
+# own constraints define the clock. Every other definition is read as written.
+proc divider_clock_pin {partition} {
+  set driver [get_pins -of_objects [get_nets $partition/clk_d2_out] -filter "direction == output"]
+  while {[string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  }
+  return $driver
+}
+
 rename create_generated_clock top_create_generated_clock
 proc create_generated_clock {args} {
   set targets {}
   foreach pin [lindex $args end] {
-    if {[regexp {^(u_sc[0-9]+)/clk_d2_out$} [get_full_name $pin] -> partition]} {
-      set pin [get_pins $partition/u_divider/u_clock_mux/u_mux/Y]
+    if {[regexp {^(.+)/clk_d2_out$} [get_full_name $pin] -> partition] && $partition in $::partitions} {
+      set pin [divider_clock_pin $partition]
       incr ::moved_clock_pins
     }
     lappend targets $pin

@@ -178,7 +178,8 @@ def flat_timing(arguments):
         flat = results.get(f"flat.func.{corner}")
         if flat is None:
             continue
-        for partition in ("u_sc0", "u_sc1", "u_sc2", "u_sc3"):
+        # the partitions as the flat session found them, one clock_mean row each
+        for partition in [row[1] for row in flat if row[0] == "clock_mean"]:
             inputs = [row for row in flat if row[0] == "input" and row[1] == partition]
             outputs = [row for row in flat if row[0] == "output" and row[1] == partition]
             untimed = [row[2] for row in inputs + outputs if row[3] == "untimed"]

@@ -9,7 +9,8 @@ SLVT_LIMIT_PCT = 35.0
 UTILIZATION_PCT = 58.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 CHANNEL_LIMIT_UM = 12.0
-PARTITIONS = ("u_sc0", "u_sc1", "u_sc2", "u_sc3")
+PARTITION_MASTER = "jc_subcarrier"
+PARTITION_COUNT = 4
 
 
 class Report:
@@ -88,17 +89,17 @@ def utilization(report, block, floorplan):
 
 def channels(report, block):
     units = block.getDbUnitsPerMicron()
-    found = {}
-    for name in PARTITIONS:
-        inst = block.findInst(name)
-        if inst is None or not inst.getMaster().isBlock():
-            report.result("channels", False, f"{name} is not a partition instance of this block")
-            return
-        found[name] = inst.getBBox()
+    found = {inst.getName(): inst.getBBox() for inst in block.getInsts()
+             if inst.getMaster().getName() == PARTITION_MASTER}
+    partitions = sorted(found)
+    if len(partitions) != PARTITION_COUNT:
+        report.result("channels", False,
+                      f"{len(partitions)} instances of {PARTITION_MASTER}, expected {PARTITION_COUNT}")
+        return
 
-    # the partitions stand in a column, u_sc0 at the north
-    order = sorted(PARTITIONS, key=lambda name: -found[name].yMin())
-    if list(order) != list(PARTITIONS):
+    # the partitions stand in a column, the first by name at the north
+    order = sorted(partitions, key=lambda name: -found[name].yMin())
+    if order != partitions:
         report.result("partition order", False, f"north to south: {', '.join(order)}")
     for upper, lower in zip(order, order[1:]):
         above, below = found[upper], found[lower]

@@ -29,10 +29,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(PARTITION_LIB_SLOW)
-# The partition's GDS is read into its cell after the flow's merge (gds_partition.py). The
-# flow's merge adds a second copy to every library cell and via whose name is already loaded, and
-# a pdngen via of the top that shares its name with one of the partition's but not its metal then
-# put 371 M4 rule markers inside a partition.
+# The partition's GDS is read into its cell after the flow's merge (gds_partition.py), because
+# that merge joins cells and vias by name, and a top via that shares its name with a partition via
+# of other metal puts rule markers inside the partition.
 export GDS_ALLOW_EMPTY = fake.*|jc_subcarrier
 export ADDITIONAL_GDS =
 
@@ -41,10 +40,9 @@ export ADDITIONAL_GDS =
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # timing corners for repair, each with the macro views of its corner
-# The flow repairs at the slow corner alone. With both corners in one session, the divided clocks
-# take the slow corner's latency up to their dividers at the fast corner too, which showed about
-# 160 ps of false hold misses on every clk_d2 and clk_d4 path. Fast-corner hold is repaired after
-# the tree in sessions of their own (hold_repair.tcl), with shift-mode hold at both corners.
+# The flow repairs at the slow corner alone, because with both corners in one session the divided
+# clocks take the slow corner's latency at the fast corner too and show false hold misses.
+# Fast-corner hold and shift-mode hold are repaired after the tree (hold_repair.tcl).
 export CORNERS = slow
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_LIB_FAST)
@@ -53,6 +51,7 @@ export HOLD_SLACK_MARGIN = 15
 
 # floorplan
 export TOP_UTILIZATION = 50
+export CORE_MARGIN = 1.08
 export DIE_ASPECT = 2.0
 export PARTITION_CHANNEL = 4
 export LANE_STRIP_WIDTH = 8

@@ -8,8 +8,8 @@ TOP_ECO_INPUTS := $(TOP_STAGE_INPUTS) $(ECO_SCRIPTS)
 TOP_FINAL_INPUTS := $(TOP_ECO_INPUTS) $(PART_FINAL)/6_final.gds flow/scripts/top/gds_partition.py
 
 # the tree and slow-corner repair, then hold for each other corner and mode in a session of its
-# own, each checked for its end mark. Routing took about 13 ps of FF hold margin on run 10, so the
-# FF passes repair to 30 ps and the routed ECO rarely has to route again.
+# own, each checked for its end mark. The FF passes repair to 30 ps, because routing takes some of
+# the hold margin and the routed ECO should rarely have to route again.
 # top_hold(mode, corner, other settings)
 top_hold = rm -f $(TOP_RESULTS)/4_cts_$(1)_$(2).done && \
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/top/hold_repair.tcl) RUN_LOG_NAME_STEM=4_hold_$(1)_$(2) \

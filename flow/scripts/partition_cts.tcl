@@ -2,13 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # divider path, from its output flop to clk_d2_out
-set flop ""
-foreach inst [$block getInsts] {
-  if { [string match u_divider/d2_q* [$inst getName]] } {
-    set flop $inst
-  }
-}
-set mux [$block findInst u_divider/u_clock_mux/u_mux]
+source $::env(FLOW_SCRIPTS)/partition_divider.tcl
 set port [$block findBTerm clk_d2_out]
 set path [list $flop]
 set net [[$flop findITerm QN] getNet]
@@ -20,7 +14,7 @@ while { $net != [$port getNet] } {
     }
   }
   if { [llength $loads] != 1 || [llength $path] > 6 } {
-    utl::error FLW 952 "the divider output does not run as one chain to clk_d2_out"
+    utl::error FLW 1032 "the divider output does not run as one chain to clk_d2_out"
   }
   set inst [lindex $loads 0]
   lappend path $inst
@@ -68,4 +62,4 @@ foreach stage {0 1} {
 
 global_connect
 detailed_placement
-utl::info FLW 953 "divider clocked from an early tap through [join [lmap inst $path { [$inst getMaster] getName }] { -> }]"
+utl::info FLW 1033 "divider clocked from an early tap through [join [lmap inst $path { [$inst getMaster] getName }] { -> }]"

@@ -17,6 +17,8 @@ if { [file exists $::env(RESULTS_DIR)/$source.spef] } {
 } else {
   estimate_parasitics -placement
 }
+
+# propagated clocks from the tree stage on
 if { [string index $source 0] >= 4 } {
   set_propagated_clock [all_clocks]
 }

@@ -1,6 +1,4 @@
-# ECO on the routed database: timing repair on extracted parasitics, one mode and corner a
-# session, then incremental routing and fill. It writes 5_route.odb of the eco flow variant,
-# from which the final stage and the GDS are made.
+# routed ECO
 # eco_stage(flow, eco results, sdc prefix, mode, corner, hold margin, other settings)
 eco_stage = rm -f $(2)/eco_$(4)_$(5).done $(2)/eco_$(4)_$(5).spef.done && \
 	$(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/common/eco_extract.tcl) \

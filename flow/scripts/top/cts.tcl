@@ -2,6 +2,7 @@
 global delay_master delay_count
 
 set block [ord::get_db_block]
+source $::env(TOP_SCRIPTS)/design_cells.tcl
 set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
 set delay_count 0
 
@@ -169,10 +170,9 @@ set register_net [$block findNet clk_registers]
 set trunk_start [[$block findInst trunk_0] getLocation]
 [$block findInst register_root] setLocation [lindex $trunk_start 0] \
   [expr { [lindex $trunk_start 1] + round(2 * [$block getDbUnitsPerMicron]) }]
-set mux [$block findInst u_divider.u_clk_d4_mux.u_mux]
-lassign [$mux getLocation] mux_x mux_y
-[$block findInst {u_divider.d4_q$_DFF_P_}] setLocation $mux_x $mux_y
-foreach iterm [$mux getITerms] {
+lassign [$divider_mux getLocation] mux_x mux_y
+$divider_flop setLocation $mux_x $mux_y
+foreach iterm [$divider_mux getITerms] {
   if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
     set driver [driver_of [$iterm getNet]]
     if { $driver != "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]] } {
@@ -182,9 +182,8 @@ foreach iterm [$mux getITerms] {
 }
 
 # divider leaf
-# The early tap stays at the corner to keep the port net short. A leaf buffer beside the divider
-# flop takes the tap's loads, so that the long wire hangs on the tap and not on the flop's clock
-# pin, whose edge reached 66.8 ps at TT when the tap drove it over about 60 um.
+# A leaf buffer beside the divider flop takes the loads of the early tap, which stays at the corner,
+# so that the long wire from the tap does not slow the flop's clock edge.
 set tap_net [[[$block findInst divider_tap] findITerm Y] getNet]
 set divider_leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_SRAM_CLOCK_BUFFER)] divider_leaf]
 $divider_leaf setLocation $mux_x $mux_y
@@ -202,8 +201,7 @@ foreach iterm [$tap_net getITerms] {
 
 # SRAM clock pins
 # Each SRAM gets a leaf buffer of its own beside its clock pins, fed from the net above the nearest
-# leaf of the register tree, so that it arrives with the registers. Hung on a leaf net itself, an
-# SRAM slowed that leaf's clock edges to 92 ps at TT.
+# leaf of the register tree, so that it arrives with the registers and leaves the leaf's edges fast.
 set leaves {}
 foreach iterm [dict get [tree_sinks $register_net] direct] {
   set net [$iterm getNet]
@@ -246,7 +244,7 @@ update_timing
 # The tree builder takes a gate's clock pin for a leaf, so its registers come a gate and a subtree
 # late. Each gate moves up its tree to the net that brings its registers to the ungated mean, and
 # is then delayed to it.
-foreach root_net [list $register_net [$block findNet ring_clk]] {
+foreach root_net [list $register_net [[$ring_mux findITerm Y] getNet]] {
   set tree [tree_sinks $root_net]
   set target [mean_arrival [dict get $tree direct]]
   dict for {gate gated} [dict get $tree gates] {
@@ -304,15 +302,15 @@ proc view_latency { library } {
 set partition_latency [view_latency $::env(PARTITION_LIB_SLOW)]
 
 set partition_pins {}
-for { set k 0 } { $k < 4 } { incr k } {
-  lappend partition_pins [[$block findInst u_sc$k] findITerm clk_core]
+foreach partition $partitions {
+  lappend partition_pins [$partition findITerm clk_core]
 }
 set register_tree [tree_sinks $register_net]
 set register_sinks [all_sinks $register_tree]
-set divider_sinks [all_sinks [tree_sinks [$block findNet clk_d4]]]
+set divider_sinks [all_sinks [tree_sinks [[$divider_mux findITerm Y] getNet]]]
 set lanes {}
-for { set k 0 } { $k < 4 } { incr k } {
-  set net [[[$block findInst u_sc$k] findITerm clk_d2_out] getNet]
+foreach partition $partitions {
+  set net [[$partition findITerm clk_d2_out] getNet]
   set root_buffer ""
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [is_buffer [$iterm getInst]] } {
@@ -320,7 +318,7 @@ for { set k 0 } { $k < 4 } { incr k } {
     }
   }
   if { $root_buffer == "" } {
-    utl::error FLW 1014 "lane $k: no tree below u_sc$k/clk_d2_out"
+    utl::error FLW 1014 "no tree below [$partition getName]/clk_d2_out"
   }
   lappend lanes $root_buffer [all_sinks [tree_sinks $net]]
 }
@@ -337,7 +335,6 @@ delay_to "partition pins" [[$block findInst trunk_0] findITerm A] $partition_pin
 delay_to "clk_d4 registers" [[$block findInst divider_tap] findITerm A] $divider_sinks $target
 
 # ring registers in scan shift at the time of the core registers
-set ring_mux [$block findInst u_clk_ring_mux.u_mux]
 set ring_tap [$block findInst ring_tap]
 set ring_input ""
 set ring_port_net [[[$block findInst ring_root] findITerm Y] getNet]
@@ -349,7 +346,7 @@ foreach iterm [$ring_mux getITerms] {
 if { $ring_input == "" } {
   utl::error FLW 1017 "the ring clock mux has no input from the clk_ring port"
 }
-set ring_sinks [all_sinks [tree_sinks [$block findNet ring_clk]]]
+set ring_sinks [all_sinks [tree_sinks [[$ring_mux findITerm Y] getNet]]]
 delay_to "ring registers in shift" [$ring_tap findITerm A] $ring_sinks [mean_arrival $register_sinks] \
   [list ring_shift_arrival $ring_sinks $ring_input [output_of $ring_tap]]
 

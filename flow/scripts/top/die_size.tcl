@@ -32,18 +32,25 @@ set sram_height [expr { [$sram_master getHeight] / double($dbu) }]
 set sram_block_width [expr { 2 * $sram_width + $::env(SRAM_PIN_CHANNEL) + 2 * $halo_x }]
 set sram_block_height [expr { 2 * $sram_height + $channel + 2 * $halo_y }]
 
+# placement site
+foreach library [$db getLibs] {
+  if { [$library findSite $::env(PLACE_SITE)] != "NULL" } {
+    set site [$library findSite $::env(PLACE_SITE)]
+  }
+}
+set site_height [expr { double([$site getHeight]) / $dbu }]
+set site_width [expr { double([$site getWidth]) / $dbu }]
+
 # Core height: four partitions and three channels, with a row halo above and below.
-set site_height 0.27
 set core_height [expr { 4 * $partition_height + 3 * $channel + 2 * $halo_y }]
 set core_height [expr { ceil($core_height / $site_height) * $site_height }]
 
 # West strip: the top's own cells at the target utilization beside the SRAM block.
-set site_width 0.054
 set strip_area [expr { $cell_area * 100.0 / $::env(TOP_UTILIZATION) + $sram_block_width * $sram_block_height }]
 set strip_width [expr { max($strip_area / $core_height, $sram_block_width + 4 * $halo_x) }]
 
 # The outline is twice as wide as tall, so a short partition column widens the west strip.
-set margin 1.08
+set margin $::env(CORE_MARGIN)
 set aspect_width [expr { $::env(DIE_ASPECT) * ($core_height + 2 * $margin) - 2 * $margin \
                          - $partition_width - $::env(LANE_STRIP_WIDTH) }]
 set strip_width [expr { ceil(max($strip_width, $aspect_width) / 0.432) * 0.432 }]

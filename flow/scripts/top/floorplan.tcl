@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
+source $::env(TOP_SCRIPTS)/design_cells.tcl
 
 proc to_dbu { value } {
   global dbu
@@ -35,8 +36,8 @@ set halo_y [to_dbu $::env(MACRO_ROWS_HALO_Y)]
 
 # partitions in a column on the east side, u_sc0 north
 set partition_x [snap [expr { [$core xMin] + [to_dbu $::env(TOP_STRIP_WIDTH)] }] $x_step]
-set partition_height [[[$block findInst u_sc0] getMaster] getHeight]
-set partition_width [[[$block findInst u_sc0] getMaster] getWidth]
+set partition_height [[[lindex $partitions 0] getMaster] getHeight]
+set partition_width [[[lindex $partitions 0] getMaster] getWidth]
 set pitch [expr { (($partition_height + $channel + $y_step - 1) / $y_step) * $y_step }]
 set column_height [expr { 3 * $pitch + $partition_height }]
 set south [snap [expr { ([$core yMin] + [$core yMax] - $column_height) / 2 }] $y_step]
@@ -44,7 +45,7 @@ set partition_y {}
 for { set k 0 } { $k < 4 } { incr k } {
   set y [expr { $south + (3 - $k) * $pitch }]
   lappend partition_y $y
-  fixed_place [$block findInst u_sc$k] $partition_x $y R0
+  fixed_place [lindex $partitions $k] $partition_x $y R0
 }
 set partition_east [expr { $partition_x + $partition_width }]
 
@@ -61,12 +62,11 @@ set block_y [snap [expr { ([$core yMin] + [$core yMax] - $block_height) / 2 }] $
 set west_x $block_x
 set east_x [snap [expr { $block_x + $sram_width + $pin_channel }] $x_step]
 set north_y [snap [expr { $block_y + $sram_height + $channel }] $y_step]
-foreach k {0 1 2 3} x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $block_y $block_y] \
+if { [llength $srams] != 4 } {
+  utl::error FLW 971 "expected four SRAMs, found [llength $srams]"
+}
+foreach sram $srams x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $block_y $block_y] \
   orient {MY R0 MY R0} {
-  set sram [$block findInst u_sram$k.u_macro]
-  if { $sram == "NULL" } {
-    utl::error FLW 971 "u_sram$k.u_macro not found"
-  }
   fixed_place $sram $x $y $orient
 }
 
@@ -96,15 +96,16 @@ for { set k 0 } { $k < 4 } { incr k } {
   odb::dbBox_create $region [expr { $partition_east + $halo_x }] [expr { $y - $channel / 2 }] \
     [$core xMax] [expr { $y + $partition_height + $channel / 2 }]
   set group [odb::dbGroup_create $region lane$k]
-  set clock [[[$block findInst u_sc$k] findITerm clk_d2_out] getNet]
+  set partition [lindex $partitions $k]
+  set clock [[$partition findITerm clk_d2_out] getNet]
   set members [clock_sinks $clock]
   if { [llength $members] < 129 } {
-    utl::error FLW 972 "lane $k: only [llength $members] cells on u_sc$k/clk_d2_out"
+    utl::error FLW 972 "lane $k: only [llength $members] cells on [$partition getName]/clk_d2_out"
   }
   foreach inst $members {
     $group addInst $inst
   }
-  utl::info FLW 973 "lane $k: [llength $members] cells fenced beside u_sc$k"
+  utl::info FLW 973 "lane $k: [llength $members] cells fenced beside [$partition getName]"
 }
 
 # pins, each on the free track nearest its target

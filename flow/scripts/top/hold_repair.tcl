@@ -20,8 +20,7 @@ if { [env_var_exists_and_non_empty FREE_PORTS] } {
 }
 
 # The kit's HB4xp67 delay cell is allowed here, although the platform's list bars it with every
-# other xp cell. It fixed 2690 fast-corner endpoints with 2450 cells, where the slow-corner pass
-# had needed 2.8 BUFx2 an endpoint.
+# other xp cell, because it repairs hold with far fewer cells than buffers do.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 repair_timing_helper -hold

@@ -1,13 +1,9 @@
 source $::env(TOP_SCRIPTS)/cts.tcl
 
 # test and scan enable trees
-# The resizer leaves a net under case analysis alone, so scan_en would reach every scan flop
-# straight from its port, and test_mode every test clock mux. The constants are lifted for one
-# repair_design, with a fanout limit on the two ports that makes it build a tree, and restored
-# with the constraints below. A fanout limit on the whole design split 42 data nets into slow
-# BUFx2 trees and cost 120 ps of setup. With a limit of 32 alone, the scan_en tree's leaves
-# reached 341 ps at SS after routing (limit 320), so the tree is built to a slew target of 75%
-# of the limit as well.
+# The constants on scan_en and test_mode are lifted for one repair_design with a fanout limit on
+# these two ports alone, and restored with the constraints below, because the resizer leaves a net
+# under case analysis unbuffered. The slew margin leaves room for the routed wires of the tree.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 set_max_fanout 16 $test_ports

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_buffer [$db findMaster $::env(TOP_CLOCK_BUFFER)]
 set core [$block getCoreArea]
+source $::env(TOP_SCRIPTS)/design_cells.tcl
 
 proc um { value } {
   return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
@@ -58,20 +59,19 @@ foreach inst [$block getInsts] {
   }
 }
 set partition_pins {}
-for { set k 0 } { $k < 4 } { incr k } {
-  set iterm [[$block findInst u_sc$k] findITerm clk_core]
+foreach partition $partitions {
+  set iterm [$partition findITerm clk_core]
   $iterm disconnect
   lappend partition_pins $iterm
 }
-set divider_flop [$block findInst {u_divider.d4_q$_DFF_P_}]
 set early_pins [list [$divider_flop findITerm CLK]]
-foreach iterm [[$block findInst u_divider.u_clk_d4_mux.u_mux] getITerms] {
+foreach iterm [$divider_mux getITerms] {
   if { [$iterm getNet] == $clock_net } {
     lappend early_pins $iterm
   }
 }
 set ring_pins {}
-foreach iterm [[$block findInst u_clk_ring_mux.u_mux] getITerms] {
+foreach iterm [$ring_mux getITerms] {
   if { [$iterm getNet] == $clock_net } {
     lappend ring_pins $iterm
   }
@@ -118,8 +118,7 @@ set net [add_clock_buffer ring_tap $clock_net [expr { $corner_x + [um 3] }] [exp
 # fast cells from the divider flop to the clk_d4 tree, because that delay sets how early the tap is
 set path [list $divider_flop]
 set net [[$divider_flop findITerm QN] getNet]
-set mux [$block findInst u_divider.u_clk_d4_mux.u_mux]
-while { [lindex $path end] != $mux } {
+while { [lindex $path end] != $divider_mux } {
   set loads {}
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SI" } {
@@ -183,9 +182,12 @@ $root setPlacementStatus PLACED
 
 # nets for the tree builder
 # With an explicit list it leaves the trunk alone. Every gated net is listed, or it gets no tree.
-set tree_nets [list clk_registers clk_d4 ring_clk]
-for { set k 0 } { $k < 4 } { incr k } {
-  lappend tree_nets [[[[$block findInst u_sc$k] findITerm clk_d2_out] getNet] getName]
+set tree_nets [list clk_registers]
+foreach mux [list $divider_mux $ring_mux] {
+  lappend tree_nets [[[$mux findITerm Y] getNet] getName]
+}
+foreach partition $partitions {
+  lappend tree_nets [[[$partition findITerm clk_d2_out] getNet] getName]
 }
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source $::env(TOP_SCRIPTS)/design_cells.tcl
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -105,10 +106,10 @@ foreach inst [$block getInsts] {
 }
 
 set roots(core) clk_core
-set roots(estimator) u_divider.u_clk_d4_mux.u_mux/Y
-set roots(ring) u_clk_ring_mux.u_mux/Y
+set roots(estimator) [$divider_mux getName]/Y
+set roots(ring) [$ring_mux getName]/Y
 for { set k 0 } { $k < 4 } { incr k } {
-  set roots(lane$k) u_sc$k/clk_d2_out
+  set roots(lane$k) [[lindex $partitions $k] getName]/clk_d2_out
 }
 set known {}
 foreach name [array names roots] {
@@ -138,7 +139,8 @@ foreach {chain parts} $chains {
   foreach part $parts {
     set order [order_by_distance $domain($roots($part)) $x $y]
 
-    # a chain must not end on the first stage of a synchronizer
+    # A chain must not end on the first stage of a synchronizer. The flat netlist keeps no module
+    # hierarchy, so that stage is known only by the register name inside jc_sync.
     set last [lindex $order end]
     if { [string match *sync.stage_1* [$last getName]] } {
       set order [linsert [lrange $order 0 end-1] end-1 $last]

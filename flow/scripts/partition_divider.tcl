@@ -1,0 +1,28 @@
+set block [ord::get_db_block]
+
+# the cell that drives a net, looking back through cells whose master matches a pattern
+proc driver_behind { net pattern } {
+  while { $net != "NULL" } {
+    set inst "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set inst [$iterm getInst]
+      }
+    }
+    if { $inst == "NULL" || ![regexp $pattern [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# divider mux behind the clk_d2_out port buffer, and the flop behind the mux's functional input
+set mux [driver_behind [[$block findBTerm clk_d2_out] getNet] {^BUF}]
+set flop "NULL"
+if { $mux != "NULL" } {
+  set flop [driver_behind [[$mux findITerm B2] getNet] {^(BUF|INV)}]
+}
+if { $flop == "NULL" || ![[$flop getMaster] isSequential] } {
+  utl::error FLW 1031 "expected the divider flop and its clock mux behind clk_d2_out"
+}
