@@ -142,3 +142,33 @@ The records named in the last column give the reports and the diagnosis.
      -
      -
      - Top closure by class of miss
+   * - 13
+     - both levels from a clean checkout, make signoff handoff, 12 threads
+     - partition sign-off, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Top closure by class of miss
+   * - 14
+     - as run 13, with the testbench vectors made first
+     - top ECO route, stopped (50 nets unrouted)
+     - partition +56.4 (SS, extracted), top +5.5 (global route)
+     - 0
+     - partition +10.3 (FF)
+     - 0
+     - 0
+     - partition 2,955.9 um2
+     - Top closure by class of miss
+   * - 15
+     - both levels from a clean checkout of dc1a640 (ECO routes the whole design globally first), make signoff handoff, 10 threads; release run
+     - sign-off, both levels SIGNOFF PASS, release
+     - partition +56.4, top +5.0 (SS, extracted); flat +5.0
+     - 0
+     - partition +10.3, top +8.2 (FF); flat +8.2
+     - 0
+     - 0
+     - partition 2,955.9 um2, top die 34,169 um2
+     - Release run 15

@@ -11,51 +11,75 @@ residual timing with a Farrow interpolator and gear the result to 128-bit
 lanes at 500 MHz. The block carries 16 complex samples per 1.0 GHz core cycle
 and is built in ASAP7 for the SS corner (0.63 V, 100 C).
 
-![jc_top placed](runs/jc_top_placed.png)
+![jc_top routed](runs/jc_top_routed.png)
 
-The top after placement: SRAM block and estimator in the west strip, the four
-partitions stacked on the east side, lane registers along the east edge.
-The routed layouts are in `runs/jc_subcarrier_routed.png` and
-`runs/jc_top_routed.png`.
+The routed top: SRAM block and estimator in the west strip, the four
+partitions stacked on the east side, lane registers along the east edge. The
+routed partition is in `runs/jc_subcarrier_routed.png`.
 
 ## Status
 
-The design is not signed off. `jc_subcarrier` is: its whole sign-off run ends
-in SIGNOFF PASS (run 6). `jc_top` is routed to GDS and its whole sign-off run
-ends in SIGNOFF FAIL on IR drop, DRC and LVS of a doubled partition cell in the
-merged GDS, two hold paths, one clock slew and the `scan_en` tree's slew
-(run 8); each miss stands in `signoff/pending` with its figure and cause. RTL
-is frozen at commit `9060ca5`: after it, every RTL change needs a reason from a
-report, a review or a failing test, and the runs since have asked for none.
-Figures below come from commit `758ce59` and the runs named in `runs/runs.rst`.
+Release 1.0. Both levels are signed off: run 15 built them from a clean
+checkout at commit `dc1a640` with `make signoff handoff THREADS=10
+SIGNOFF_FLAGS=--record`, and the whole sign-off runs of `jc_subcarrier` and
+then `jc_top` ended in SIGNOFF PASS in the `func` and `shift` modes, with the
+die area goals met. Both are recorded in `runs/signoff.csv`, and
+`signoff run --release` passed at each level on the same build. The
+project's own checks passed on it: flat timing of both levels at SS and FF in
+both modes, the clock report, the floorplan figures, the scan shift
+simulation of every chain of both routed levels, the four-state check, and
+each own check's bad case. The release run is recorded in the run record
+"Release run 15", and the closure that led to it in "Top closure by class of
+miss".
 
-| Target | Limit | Measured | Source |
+`make handoff` built every hand-off view, and one class of its checks fails.
+The partition's Liberty views at SS, FF and TT give a clock-to-output at the
+lane outputs up to 10.5 ps (SS) earlier than timing of the routed netlist,
+against a tolerance of 1 ps. Hold buffers stand between the lane output
+buffers and their pins, and the timing model leaves out the wire from the
+last buffer to the pin. The top's views, the LEF views and the resolved
+constraints pass their checks. The fix needs both levels built again and is
+not in this release; the integration notes give the figures.
+
+`signoff/pending` is empty. The commits after `dc1a640` change the flow
+scripts' object lookups (shown to find the same objects on run 14's
+databases, not rebuilt), comments and documents; none changes a constraint,
+a setting or the RTL. RTL is frozen at commit `9060ca5`; the one change since
+is a simulation-only qualifier of an assertion (run record "Partition hold
+budgets and the routed ECO stage").
+
+The top's setup margin is thin: +5.0 ps at SS, on a path from a configuration
+register through a hold delay cell to an SRAM read address, which rests on
+the SRAM's typical-only timing view and is therefore an estimate.
+
+| Target | Limit | Measured in run 15 | Source |
 |---|---|---|---|
-| Throughput | 16 samples per core cycle | 16 | bench, workload run |
+| Throughput | 16 samples per core cycle | 16 | sign-off bench, workload test |
 | Pilot pin to partition port | at most 9 clk_d4 cycles | 8.25 (33 core cycles) | specification, Latency |
-| Partition cells (plan estimate) | 24,000, at most 72,000 | 21,135 at FARROW_ORDER 1 | run 2, runs/partition_size.rst |
-| Top's own cells (plan estimate) | 14,000, at most 42,000 | 18,910 | run 5 |
-| Setup at SS, extracted | 0 ps | partition +90, top +87.7 ps | runs 6 and 8, sign-off |
-| Hold at SS and FF, extracted | 0 ps | partition +8.6 ps; top -1.7 ps (func, FF), -81.5 ps (shift, SS) | runs 6 and 8, sign-off |
-| Flat timing, both levels | 0 ps | setup +90.0 ps; hold -2.7 ps at a lane register at FF | run 7 |
-| clk_core insertion from the corner pin | 595 ps | 485.8 ps SS, 327.9 ps FF | run 7, clock report |
-| Divided clock insertion | 714 ps | 502.5 ps | run 7, clock report |
-| Skew per domain across the hierarchy | 100 ps | 59.0 ps | run 7, clock report |
-| Skew at ratio-crossing pairs, SS and FF | 60 ps | 46.3 ps | run 7, clock report |
-| Partition utilization | 58% | 58.0% of the core at synthesis, 61.9% routed | run 6 |
-| Channels between partitions | at most 12 um | 4.0 um | run 5 |
-| Die, twice as wide as tall | 2:1 | 261.47 x 130.68 um | run 5 |
-| SLVT share | at most 35% | partition 28.8%, top 10.4% | runs 5 and 6 |
-| Static IR drop | partition 1.0%, top 1.5% | partition 0.40%; top 1.74% VDD, 2.06% VSS | runs 6 and 8, sign-off |
-| DRC, LVS | none | partition none; top fails on the doubled partition cell | runs 6 and 8, sign-off |
-| Coverage | 90% lines and branches | 99.4% and 99.6% | run 6, sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | mutants on jc_top |
-| Scan chains shift | every chain | 4 partition and 20 top chains pass | scan shift simulation on the routed databases |
+| Partition cells (estimate 24,000) | at most 72,000 | 21,135 synthesized, 20,090 without buffers and ties | sign-off size |
+| Top's own cells (estimate 14,000) | at most 42,000 | 18,910 synthesized, 17,961 without buffers and ties | sign-off size |
+| Setup at SS, extracted | 0 ps | partition +56.4 ps, top +5.0 ps | sign-off slack |
+| Hold at SS, TT and FF, extracted | 0 ps | partition +10.3 ps, top +8.2 ps (both at FF) | sign-off slack |
+| Flat timing, SS and FF, both modes | 0 ps | setup +5.0 ps, hold +8.2 ps | own flat timing |
+| clk_core insertion from the corner pin | 595 ps | 488.0 ps SS, 324.2 ps FF | own clock report |
+| Divided clock insertion | 714 ps | clk_d4 446.7 ps, clk_d2 505.2 ps (SS) | own clock report |
+| Skew per domain across the hierarchy | 100 ps | clk_core 58.6 ps, clk_d4 26.2 ps, clk_d2 9.0 ps | own clock report |
+| Skew at ratio-crossing pairs, SS and FF | 60 ps | 49.7 ps | own clock report |
+| Die area (goals) | partition 5,200 um2, top 34,250 um2 | 5,187.3 and 34,169 um2 | sign-off goals |
+| Partition utilization | 58% | 58.3% of the core at the floorplan, 62.8% routed | floorplan figures |
+| Channels between partitions | at most 12 um | 4.0 um | floorplan figures |
+| SLVT share | at most 35% | partition 28.1%, top 8.6% | floorplan figures |
+| Static IR drop | partition 1.0%, top 1.5%, sum 2.5% per rail | partition 0.38% VDD, 0.40% VSS; top 1.26% VDD, 1.25% VSS; sums 1.64% and 1.65% | sign-off ir |
+| Power, workload at TT | none | top 91.2 mW (estimate), partition 12.4 mW | sign-off power |
+| DRC, LVS | none beyond a stock block's markers | none at either level | sign-off drc and lvs |
+| Coverage | 90% lines and branches | partition 99.4% and 99.6%, top 99.6% and 99.7% | sign-off coverage |
+| Mutants | 85% of all, 70% of control | top 29 of 30 and 19 of 20, partition 30 of 30 and 20 of 20 | sign-off mutants |
+| Scan chains shift | every chain | 4 partition and 20 top chains pass | own scan shift simulation |
 
-Open items: the top's sign-off misses above, and the hold side of the
-partition's port budgets, which the flat run found looser than the top needs,
-with a flat hold miss of 2.7 ps at a lane register (`runs/flat_timing.rst`). Three mutants survive for reasons given in
-`doc/design_review.rst`.
+The top's IR drop and power include each partition's power from its own
+sign-off run and, for each SRAM, the Liberty view's power plus the 3 mW that
+the specification assumes, so they are estimates. The mutants that survive
+are explained in the design review's section on surviving mutants.
 
 ## Building and testing
 
@@ -67,11 +91,12 @@ It checks the locked limits, runs the reference model's tests, generates the
 testbench vectors from the model, runs the four-state Icarus check, runs
 `signoff run --only lock,design,bench` on both levels and coverage and mutants
 on the top, takes the partition through global placement with the flow gate
-and the floorplan check, and runs `signoff run --early` on the placed
+and the floorplan check, writes early partition views from that placement,
+synthesizes the top on them, and runs `signoff run --early` on the placed
 partition and on the top's synthesized netlist. It also runs the scan shift
-simulation on the partition's chains with its broken-chain case. It takes
-about ten minutes on eight threads. `.ci/run` installs what it needs and calls
-it.
+simulation on the partition's chains with its broken-chain case, and the
+partition GDS merge case. It takes about ten minutes on eight threads.
+`.ci/run` installs what it needs and calls it.
 
 Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform in
@@ -80,11 +105,15 @@ KLayout and Python 3.11 with pytest.
 
 Other targets: `make signoff` rebuilds both levels to GDS, runs the whole
 sign-off on each and the project's own checks (flat timing, clock report,
-floorplan figures, scan shift simulation, four-state check). `make handoff`
-collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels. Stage
-targets: `place-part`, `cts-part`, `route-part`, `final-part`, `views-part`
-(LEF and Liberty at each corner, each written in its own session),
-`place-top`, `cts-top`, `route-top`, `final-top`.
+floorplan figures, scan shift simulation, four-state check, and each own
+check's bad case). `SIGNOFF_FLAGS=--record` makes its sign-off runs write the
+record. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of
+both levels into `build/handoff` and checks each view. Stage targets:
+`place-part`, `cts-part`, `grt-part`, `route-part`, `eco-part` (timing repair
+on the routed database), `final-part`, `views-part` (LEF and Liberty at each
+corner, each written in its own session), and `place-top` to `final-top` in
+the same steps. `make pictures` draws both routed layouts into `runs/`, and
+`make pin-maps` writes the pin tables of the integration notes.
 `build/` holds every result and is never committed.
 
 ## Layout of the repository
