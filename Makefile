@@ -62,7 +62,7 @@ mutants: vectors
 
 # partition flow
 PART_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(PART_CONFIG)) WORK_HOME=$(abspath $(PART_DIR))
-FLOW_COMMON := flow/scripts/common/flow_gate.tcl flow/scripts/common/clock_layers.tcl
+FLOW_COMMON := flow/scripts/common/flow_gate.tcl flow/scripts/common/clock_layers.tcl flow/scripts/common/driver_behind.tcl
 ECO_SCRIPTS := flow/scripts/common/eco.mk flow/scripts/common/eco_extract.tcl flow/scripts/common/eco_repair.tcl \
 	flow/scripts/common/eco_route.tcl
 PART_INPUTS := $(RTL) $(PART_CONFIG) constraints/jc_subcarrier.func.sdc constraints/jc_subcarrier.shift.sdc \

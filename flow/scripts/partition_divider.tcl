@@ -1,21 +1,6 @@
 set block [ord::get_db_block]
 
-# the cell that drives a net, looking back through cells whose master matches a pattern
-proc driver_behind { net pattern } {
-  while { $net != "NULL" } {
-    set inst "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set inst [$iterm getInst]
-      }
-    }
-    if { $inst == "NULL" || ![regexp $pattern [[$inst getMaster] getName]] } {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return "NULL"
-}
+source [file join [file dirname [info script]] common driver_behind.tcl]
 
 # divider mux behind the clk_d2_out port buffer, and the flop behind the mux's functional input
 set mux [driver_behind [[$block findBTerm clk_d2_out] getNet] {^BUF}]

@@ -12,22 +12,7 @@ proc instances_of { master } {
   return [lmap name [lsort $names] { $block findInst $name }]
 }
 
-# the cell that drives a net, looking back through cells whose master matches a pattern
-proc driver_behind { net pattern } {
-  while { $net != "NULL" } {
-    set inst "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set inst [$iterm getInst]
-      }
-    }
-    if { $inst == "NULL" || ![regexp $pattern [[$inst getMaster] getName]] } {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return "NULL"
-}
+source [file join [file dirname [info script]] .. common driver_behind.tcl]
 
 # the one cell below a net, looking on through buffers
 proc load_past_buffers { net } {
