@@ -7,8 +7,27 @@ feeds it one core clock at the south-west corner, the ring clock on the north
 edge and both supplies on its M7 straps. The block routes on M1 to M7. These notes give what the
 chip must provide, what it receives and what the hand-off views contain. The
 port timing at cycle level and the register map are those of the interface
-document. The block does not pass sign-off yet, and each figure below names
-the run of the table of runs that gave it.
+document. Both levels passed their whole sign-off runs in run 15 of the table
+of runs, which built them from a clean checkout, and each figure below names
+the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off (run 15)
+     - Setup, SS
+     - Hold, FF
+   * - ``jc_top``
+     - +5.0 ps (estimate)
+     - +8.2 ps
+   * - ``jc_subcarrier``
+     - +56.4 ps
+     - +10.3 ps
+
+The top's worst setup path runs from ``u_config.offset[7]`` to the read
+address of ``u_sram1`` (``raddr_in[6]``) and ends on the SRAM's typical-only
+model, so its slack is an estimate.
 
 Pins
 ----
@@ -17,11 +36,11 @@ The top's signal pins are on M4 on the west and east edges and on M5 on the
 north edge. Samples, the pilot, ``div_sync``, ``rst_core_n``, the test pins
 and the scan pins are on the west edge, the lanes on the east edge beside their
 partitions with lane 0 at the north, and the ring pins on the north edge above
-the west strip. The partition takes its inputs on the west edge and drives its
-lane word and ``clk_d2_out`` on the east edge, all on M4.
+the west strip. The partition has its inputs and its scan outputs on the west
+edge and drives its lane word and ``clk_d2_out`` on the east edge, all on M4.
 
 The tables are written by ``make pin-maps`` from the routed databases. Those
-below come from the routed top of run 8 and the routed partition of run 6.
+below come from the routed databases of both levels of run 15.
 
 .. include:: pins_jc_top.rst
 
@@ -61,68 +80,69 @@ registers must therefore be timed against these arrivals:
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Mean arrival at the top's registers (run 8, sign-off)
+   * - Mean arrival at the top's registers (run 15, sign-off)
      - SS
      - TT
      - FF
    * - ``clk_core``, ``func``
-     - 422.9 ps
-     - 328.7 ps
-     - 274.1 ps
+     - 415.8 ps
+     - 321.2 ps
+     - 266.3 ps
    * - ``clk_core``, ``shift``
-     - 412.0 ps
-     - 316.3 ps
-     - 260.9 ps
+     - 401.0 ps
+     - 306.1 ps
+     - 251.2 ps
    * - ``clk_d4``
-     - 416.5 ps
-     - 316.0 ps
-     - 257.7 ps
+     - 401.6 ps
+     - 301.3 ps
+     - 243.8 ps
    * - ``clk_d2`` (lane registers)
-     - 458.0 ps
-     - 357.3 ps
-     - 302.2 ps
+     - 460.8 ps
+     - 359.0 ps
+     - 303.4 ps
    * - ``clk_ring``
-     - 247.3 ps
-     - 177.2 ps
-     - 138.9 ps
+     - 243.1 ps
+     - 174.3 ps
+     - 136.5 ps
 
 The insertion across the hierarchy, from the corner pin to every register of
-the top and of the four partitions, is that of the flat clock report of run 7:
+the top and of the four partitions, is that of the flat clock report of
+run 15:
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Flat insertion (run 7)
+   * - Flat insertion (run 15)
      - SS
      - FF
      - Limit
-   * - ``clk_core``, latest register
-     - 485.8 ps
-     - 327.9 ps
+   * - ``clk_core``, latest register or SRAM clock pin
+     - 488.0 ps
+     - 324.2 ps
      - 595 ps
    * - ``clk_core``, register arrivals from earliest to latest
-     - 396.7 to 450.7 ps
-     - 245.1 to 304.1 ps
+     - 396.0 to 454.6 ps
+     - 244.2 to 301.3 ps
      - 100 ps apart
    * - ``clk_d4``, latest register
-     - 457.1 ps
-     - 286.9 ps
+     - 446.7 ps
+     - 277.2 ps
      - 714 ps
    * - ``clk_d2``, latest lane register
-     - 502.5 ps
-     - 332.2 ps
+     - 505.2 ps
+     - 333.5 ps
      - 714 ps
    * - ``clk_ring``, latest register, from its north pin
-     - 291.5 ps
-     - 166.2 ps
+     - 286.9 ps
+     - 163.4 ps
      -
 
 The partition expects one ``clk_core`` arrival at the four partition pins and
-adds its own tree behind the pin. In its own sign-off (run 6) the mean register
-arrival is 233.5 ps after the pin at SS and 147.8 ps at FF. Its timing views
-of run 6 carry clock tree paths from 72.5 to 231.4 ps at SS and from 57.1 to
-160.1 ps at FF.
+adds its own tree behind the pin. In its own sign-off (run 15) the mean
+register arrival is 234.2 ps after the pin at SS and 148.4 ps at FF. Its timing
+views of run 15 carry clock tree paths from 72.8 to 232.0 ps at SS and from
+57.3 to 160.5 ps at FF.
 
 Equalizer phase
 ---------------
@@ -264,8 +284,8 @@ has only an inverted output, so some chains invert.
      - 516
      - three lockup latches between the lanes
 
-The lengths are those of the scan shift simulation on the routed top of run 8
-with the partitions of run 6, which shifted every chain and passed. The top's
+The lengths are those of the scan shift simulation on the routed top of run 15
+with its routed partitions, which shifted every chain and passed. The top's
 14 reset synchronizer flops have an asynchronous reset and are on no chain.
 
 Ring addressing
@@ -331,10 +351,12 @@ and columns. Every M7 strap of that supply under a pad is fed at the pad's
 centre. This gives 155 feed points on VDD and 154 on VSS.
 
 The static IR drop limit of 2.5% per rail is shared between the levels,
-because their drops add. Each SRAM is assumed to draw 3 mW, and each partition
-is loaded at the top with the power of its own sign-off run. Both rest on
-models that are not drawn from the layout, the SRAM's typical-only view and the
-partition's abstract, so the top's figures are estimates.
+because their drops add. At the top each partition is loaded with the power of
+its own sign-off run. Each SRAM is loaded with the power of its typical
+Liberty view plus 3 mW, which the top's sign-off limits add to every instance
+of the SRAM (``macro_mw.fakeregfile_128x64`` in their ``[power]`` table). Both
+rest on models that are not drawn from the layout, the SRAM's typical-only view
+and the partition's abstract, so the top's power and IR figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -344,24 +366,26 @@ partition's abstract, so the top's figures are estimates.
      - Share
      - VDD
      - VSS
-   * - Top (run 8, estimate)
+   * - Top (run 15, estimate)
      - 1.5%
-     - 1.74%
-     - 2.06%
-   * - Partition (run 6)
+     - 1.26%
+     - 1.25%
+   * - Partition (run 15)
      - 1.0%
      - 0.38%
      - 0.40%
    * - Sum (estimate)
      - 2.5%
-     - 2.12%
-     - 2.46%
+     - 1.64%
+     - 1.65%
 
-The top misses its share on both rails, in the pin channel between the SRAM
-columns. Under the sustained workload the sign-off power check of run 8 gives
-90.3 mW at TT (estimate). Of this, 83.0 mW is counted in the macros, where
-each of the four partitions contributes the 12.21 mW of its run 6, and 7.3 mW
-in the top's own cells.
+The top's worst drops are 8.81 mV on VDD at ``clock_u_sram2`` and 8.76 mV on
+VSS at ``u_sram0``. Under the sustained workload the sign-off power check of
+run 15 gives 91.19 mW at TT (estimate). Of this, 83.70 mW is counted in the
+macros and 7.49 mW in the top's own cells. In the macros each of the four
+partitions counts with the 12.38 mW of the partition's own sign-off in run 15,
+and the four SRAMs count with 34.18 mW, which is 22.18 mW of Liberty power and
+the 3 mW added for each SRAM.
 
 Hand-off views
 --------------
@@ -429,6 +453,25 @@ slack at every port must agree with the original constraints within 0.1 ps.
 ``tests/run_resolved_sdc_case.sh`` shows the check failing on a changed input
 delay and on a file that sources the sign-off SDC procedures.
 
+In the hand-off of run 15 both LEF checks, both Liberty checks of the top and
+all four resolved constraint checks pass. The three Liberty views of the
+partition fail the clock-to-output comparison. Of their 1876 table points,
+214 (SS), 164 (FF) and 187 (TT) differ from the routed netlist by more than
+1 ps, nearly all at ``lane_data`` and a few at ``lane_valid`` and
+``scan_out``. The view is lower by up to 10.5 ps (SS), 4.5 ps (FF) and 6.6 ps
+(TT), at the lightest load of ``lane_data[39]``, and higher by at most 1.6 ps.
+Timing through these views therefore sees the lane words up to that much
+early, which is optimistic for setup at the top's lane registers. The flat
+timing of run 15, which times the routed partitions instead of their views,
+passes, and the top's worst setup slack there is the same +5.0 ps at SS
+(estimate). The cause is in the partition's layout. Its hold repair for the
+-65 ps minimum output delay puts delay buffers between the lane output
+buffers and the pins, some of them about 23 um of wire from their pin, and
+the timing model leaves out the wire between a block's last cell and its pin.
+Until the partition keeps a buffer at every lane pin, add up to 10.5 ps (SS)
+to the view's lane clock-to-output where setup at the lane registers is
+judged from the view.
+
 Resolved constraints
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -439,14 +482,14 @@ constraints with each of these references written out as a
 ``-reference_pin`` on that register's clock pin and the clocks set
 propagated. The register is chosen at SS, while sign-off chooses one at every
 corner, so at FF the resolved file refers the port delays to the register that
-is nearest the mean at SS. Read at FF on the routed netlists of runs 6 and 8,
-the resolved ``func`` files move the port slacks by at most 5.3 ps on the
-partition and 1.0 ps on the top against the original constraints. The pin
+is nearest the mean at SS. Read at FF on the routed netlists of run 15, the
+resolved ``func`` files move the port slacks by at most 2.6 ps on the partition
+and 2.1 ps on the top against the original constraints. The pin
 names are those of the routed netlist, and the files must be written again
 after any change to it.
 
-On the routed netlists of runs 6 and 8 all four resolved files pass their
-check, with no slack changed by more than 0.0001 ps.
+On the routed netlists of run 15 all four resolved files pass their check,
+with no slack changed by more than 0.0001 ps.
 
 Left out of the views
 ~~~~~~~~~~~~~~~~~~~~~
@@ -457,8 +500,8 @@ Left out of the views
 * The ``clk_ring`` ports (``ring_in_*``, ``ring_out_*``, ``rst_ring_n``),
   whose budget is 4.0 ns in the ``func`` constraints.
 * The earliest clock-to-output. Each output keeps only its latest path. On the
-  partition's views of run 6 the earliest path at ``lane_data`` is up to
-  24.4 ps (SS) and 13.4 ps (FF) earlier, so a hold check through the view is
+  partition's views of run 15 the earliest path at ``lane_data`` is up to
+  26.9 ps (SS) and 14.3 ps (FF) earlier, so a hold check through the view is
   optimistic by that much. The flat timing covers it.
 * ``shift`` mode, because the views are written for ``func`` only.
 * Recovery and removal of ``rst_core_n``, which appear as setup and hold arcs.

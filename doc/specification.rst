@@ -1006,7 +1006,8 @@ shared between the levels because their drops add.
      - 2.5%
      - 15.75 mV
 
-The IR analysis states its feed points and assumes 3 mW for each SRAM. At the
+The IR analysis states its feed points and counts 3 mW for each SRAM on top
+of the power that the SRAM's timing view gives. At the
 top, each partition is loaded with the power of its own sign-off run, which is
 the sign-off command's default for a hardened block, and the top's IR figures
 state that they include it.

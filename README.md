@@ -106,8 +106,9 @@ KLayout and Python 3.11 with pytest.
 Other targets: `make signoff` rebuilds both levels to GDS, runs the whole
 sign-off on each and the project's own checks (flat timing, clock report,
 floorplan figures, scan shift simulation, four-state check, and each own
-check's bad case). `SIGNOFF_FLAGS=--record` makes its sign-off runs write the
-record. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of
+check's bad case). `make own-checks` runs those checks alone on the outputs
+of the last sign-off runs. `SIGNOFF_FLAGS=--record` makes the sign-off runs
+write the record. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of
 both levels into `build/handoff` and checks each view. Stage targets:
 `place-part`, `cts-part`, `grt-part`, `route-part`, `eco-part` (timing repair
 on the routed database), `final-part`, `views-part` (LEF and Liberty at each
