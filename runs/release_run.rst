@@ -146,9 +146,19 @@ its pin, so the view misses that wire's delay. The top's timing through
 these views is then up to 10.5 ps optimistic for setup at its lane
 registers and pessimistic for hold; the flat timing, which reads both
 netlists and parasitics, passed with +5.0 ps of setup on another path. The
-fix is to keep a buffer at every lane pin after hold repair, as the top
-does for its own outputs, and it needs both levels to be built again. It is
-not made in this release.
+fix needs both levels to be built again and is not made in this release.
+
+Run 16 tried the first half of a fix on a copy of commit ``dc1a640``. Before
+the tree stage's repair, every output port net driven by a port buffer was
+held (``dbNet::setDoNotTouch``), so that hold repair put its delay cells
+ahead of the port buffers. The partition passed its whole sign-off run, with
+setup at SS down from +56.4 to +16.6 ps because the lane paths now carry
+their hold delay in front of the port buffer, but its view still missed by
+11.4 ps at SS (``lane_data[31]``). The port buffers now drive the pins, yet
+the placer had left some of them about 15 um from their pins (``output154``
+at x = 169.9 um for a pin at x = 184.5 um). A working fix must also place
+each lane port buffer at its pin, as the top's tree stage does for its own
+outputs. Run 16 was stopped there and its change was not kept.
 
 The liberty check's bad-input case needs an unedited view that passes, so
 it showed nothing here. The resolved SDC case, which the make left out after

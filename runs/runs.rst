@@ -172,3 +172,13 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      - partition 2,955.9 um2, top die 34,169 um2
      - Release run 15
+   * - 16
+     - trial on run 15's commit: partition output port nets held before the tree stage's hold repair (not kept)
+     - partition sign-off, stopped
+     - partition +16.6 (SS, extracted)
+     - 0
+     - partition +11.9 (FF)
+     - 0
+     - 0
+     - partition 2,955.7 um2
+     - Release run 15
