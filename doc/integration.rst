@@ -466,8 +466,9 @@ timing of run 15, which times the routed partitions instead of their views,
 passes, and the top's worst setup slack there is the same +5.0 ps at SS
 (estimate). The cause is in the partition's layout. Its hold repair for the
 -65 ps minimum output delay puts delay buffers between the lane output
-buffers and the pins, some of them about 23 um of wire from their pin, and
-the timing model leaves out the wire between a block's last cell and its pin.
+buffers and the pins, some of them about 23 um of wire from their pin, the
+port buffers themselves are not all placed at their pins, and the timing
+model leaves out the wire between a block's last cell and its pin.
 Until the partition keeps a buffer at every lane pin, add up to 10.5 ps (SS)
 to the view's lane clock-to-output where setup at the lane registers is
 judged from the view.

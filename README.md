@@ -35,9 +35,10 @@ miss".
 `make handoff` built every hand-off view, and one class of its checks fails.
 The partition's Liberty views at SS, FF and TT give a clock-to-output at the
 lane outputs up to 10.5 ps (SS) earlier than timing of the routed netlist,
-against a tolerance of 1 ps. Hold buffers stand between the lane output
-buffers and their pins, and the timing model leaves out the wire from the
-last buffer to the pin. The top's views, the LEF views and the resolved
+against a tolerance of 1 ps. The last buffer before a lane pin stands up to
+about 15 um away from it, and the timing model leaves out that wire. Holding
+the port nets alone did not cure it (run 16); the lane port buffers must also
+be placed at their pins. The top's views, the LEF views and the resolved
 constraints pass their checks. The fix needs both levels built again and is
 not in this release; the integration notes give the figures.
 
