@@ -44,10 +44,12 @@ not in this release; the integration notes give the figures.
 
 `signoff/pending` is empty. The commits after `dc1a640` change the flow
 scripts' object lookups (shown to find the same objects on run 14's
-databases, not rebuilt), comments and documents; none changes a constraint,
-a setting or the RTL. RTL is frozen at commit `9060ca5`; the one change since
-is a simulation-only qualifier of an assertion (run record "Partition hold
-budgets and the routed ECO stage").
+databases, not rebuilt; the top's die margin moved from a literal into the
+configuration at the same value), the make targets of the own checks,
+comments and documents. None changes a constraint or the RTL. RTL is
+frozen at commit `9060ca5`; the one change since is a simulation-only
+qualifier of an assertion (run record "Partition hold budgets and the routed
+ECO stage").
 
 The top's setup margin is thin: +5.0 ps at SS, on a path from a configuration
 register through a hold delay cell to an SRAM read address, which rests on
