@@ -25,7 +25,7 @@ foreach row [$block getRows] {
 }
 set rows [lsort -integer -index 0 $rows]
 set row_height [expr { [lindex $rows 1 0] - [lindex $rows 0 0] }]
-# taken: row bottom -> list of {xMin xMax} of fixed cells and of port buffers placed so far
+# taken: row bottom -> list of {xMin xMax} of fixed cells and of the cells fixed here so far
 set taken [dict create]
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
@@ -67,6 +67,44 @@ proc free_x { taken row target width } {
   return $best
 }
 
+# Fixes inst at the free site nearest to the point (x, y), its centre, within four rows of it,
+# and returns the distance in um. rows and taken are the caller's.
+proc fix_near { inst x y } {
+  upvar 1 rows rows taken taken row_height row_height
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row $rows {
+    set row_y [lindex $row 0]
+    set distance_y [expr { abs($row_y + $row_height / 2 - $y) }]
+    if { $distance_y > 4 * $row_height } {
+      continue
+    }
+    set free [free_x $taken $row [expr { $x - $width / 2 }] $width]
+    if { $free eq "" } {
+      continue
+    }
+    set distance [expr { abs($free + $width / 2 - $x) + $distance_y }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $free $row_y [lindex $row 4]]
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 1052 "no free site near ($x, $y) for [$inst getName]"
+  }
+  lassign $best distance free row_y orient
+  $inst setOrient $orient
+  $inst setLocation $free $row_y
+  $inst setPlacementStatus FIRM
+  dict lappend taken $row_y [list $free [expr { $free + $width }]]
+  return [expr { $distance / 1000.0 }]
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
@@ -82,40 +120,52 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
-  set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
-  set width [[$buffer getMaster] getWidth]
-  set best ""
-  foreach row $rows {
-    set row_y [lindex $row 0]
-    set distance_y [expr { abs($row_y + $row_height / 2 - $pin_y) }]
-    if { $distance_y > 4 * $row_height } {
-      continue
-    }
-    set x [free_x $taken $row [expr { $pin_x - $width / 2 }] $width]
-    if { $x eq "" } {
-      continue
-    }
-    set distance [expr { abs($x + $width / 2 - $pin_x) + $distance_y }]
-    if { $best eq "" || $distance < [lindex $best 0] } {
-      set best [list $distance $x $row_y [lindex $row 4]]
-    }
-  }
-  if { $best eq "" } {
-    utl::error FLW 1052 "no free site near [$bterm getName] for its port buffer [$buffer getName]"
-  }
-  lassign $best distance x y orient
-  $buffer setOrient $orient
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus FIRM
-  dict lappend taken $y [list $x [expr { $x + $width }]]
+  set distance [fix_near $buffer [expr { ([$pin xMin] + [$pin xMax]) / 2 }] [expr { ([$pin yMin] + [$pin yMax]) / 2 }]]
   $net setDoNotTouch 1
-  utl::info FLW 1051 "port buffer [$buffer getName] fixed [expr { $distance / 1000.0 }] um from [$bterm getName]"
+  lappend port_buffers $buffer
+  utl::info FLW 1051 "port buffer [$buffer getName] fixed $distance um from [$bterm getName]"
 }
 
 repair_timing_helper
+
+# the chains behind the port buffers
+# Hold repair pads each lane output with buffers ahead of its port buffer, and with the lane edge
+# nearly full the legalizer had put them, and the lane inverter among them, up to 12 um apart: a
+# lane path ran 13 ps over at SS after routing. Every buffer or inverter behind a port buffer that
+# drives nothing else is fixed at the free site nearest its load, back to the first cell that
+# drives more than one load or is a register, before the other cells are legalized around them.
+set chain_cells {}
+foreach buffer $port_buffers {
+  set load $buffer
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set net [[$load findITerm A] getNet]
+    if { $net eq "NULL" || [llength [$net getITerms]] != 2 } {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] \
+           || [$driver getPlacementStatus] ne "PLACED" } {
+      break
+    }
+    lassign [centre $load] x y
+    fix_near $driver $x $y
+    lappend chain_cells $driver
+    set load $driver
+  }
+}
+utl::info FLW 1053 "[llength $chain_cells] cells fixed behind [llength $port_buffers] port buffers"
+
 detailed_placement
 check_placement -verbose
+# Later repairs may resize these cells, and the legalizer must then be free to move them.
+foreach inst [concat $port_buffers $chain_cells] {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
