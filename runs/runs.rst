@@ -182,3 +182,23 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      - partition 2,955.7 um2
      - Release run 15
+   * - 17
+     - clean checkout of 9d421c7, 10 threads: partition output port nets held and each port buffer moved onto its pin before the tree stage's repair (stopped in the top flow)
+     - partition sign-off SIGNOFF PASS; views checked
+     - partition +50.0 (SS, extracted)
+     - 0
+     - partition +9.6 (FF)
+     - 0
+     - 0
+     - partition 2,955.9 um2
+     - Partition views at the lane pins
+   * - 18
+     - clean checkout of 0fbfd6d, 10 threads: each port buffer fixed at the free site nearest its pin before legalization (stopped)
+     - partition sign-off SIGNOFF FAIL (slack)
+     - partition -12.5 (SS, extracted) at lane_data[28]
+     - -12.5 (one endpoint)
+     - partition +12.0 (FF)
+     - 0
+     - 0
+     - partition 2,955.8 um2
+     - Partition views at the lane pins

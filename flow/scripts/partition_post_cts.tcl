@@ -160,12 +160,13 @@ foreach buffer $port_buffers {
 }
 utl::info FLW 1053 "[llength $chain_cells] cells fixed behind [llength $port_buffers] port buffers"
 
+# They stay fixed and are kept from resizing to the end: set free again, the port buffers and
+# chains of the lowest rows were moved about 12 um by the legalizer after the global route's repair.
+foreach inst [concat $port_buffers $chain_cells] {
+  $inst setDoNotTouch 1
+}
 detailed_placement
 check_placement -verbose
-# Later repairs may resize these cells, and the legalizer must then be free to move them.
-foreach inst [concat $port_buffers $chain_cells] {
-  $inst setPlacementStatus PLACED
-}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
