@@ -202,3 +202,13 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      - partition 2,955.8 um2
      - Partition views at the lane pins
+   * - 19
+     - clean checkout of 32e48fb, 10 threads: also the single-load buffers and inverters behind each port buffer fixed beside it, then set free (stopped in the top flow)
+     - partition sign-off SIGNOFF PASS; views checked
+     - partition +7.9 (SS, extracted) at lane_data[11]
+     - 0
+     - partition +8.9 (FF)
+     - 0
+     - 0
+     - partition 2,955.8 um2
+     - Partition views at the lane pins

@@ -162,6 +162,9 @@ utl::info FLW 1053 "[llength $chain_cells] cells fixed behind [llength $port_buf
 
 # They stay fixed and are kept from resizing to the end: set free again, the port buffers and
 # chains of the lowest rows were moved about 12 um by the legalizer after the global route's repair.
+# global_connect passes over cells marked do-not-touch, so the new hold buffers get their supply
+# pins first.
+global_connect
 foreach inst [concat $port_buffers $chain_cells] {
   $inst setDoNotTouch 1
 }
