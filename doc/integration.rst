@@ -473,6 +473,13 @@ Until the partition keeps a buffer at every lane pin, add up to 10.5 ps (SS)
 to the view's lane clock-to-output where setup at the lane registers is
 judged from the view.
 
+The partition's flow after release 1.0 fixes each port buffer and the
+single-load cells behind it at the pin edge. Its views from run 21 pass the
+comparison at SS, FF and TT, with a worst clock-to-output difference of
+0.031 ps, but the top built on them in that run is not signed off (run record
+"Partition views at the lane pins"), so the figures in these notes remain
+those of run 15.
+
 Resolved constraints
 ~~~~~~~~~~~~~~~~~~~~
 

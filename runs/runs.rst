@@ -212,3 +212,23 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      - partition 2,955.8 um2
      - Partition views at the lane pins
+   * - 20
+     - clean checkout of 1da1686, 12 threads: the fixed port buffers and chains kept FIRM and do-not-touch to the end
+     - partition sign-off SIGNOFF FAIL (grid, ir: 290 hold buffers without supply pins)
+     - partition +78.8 (SS, extracted)
+     - 0
+     - partition +8.7 (FF)
+     - 0
+     - 0
+     - partition 2,955.9 um2
+     - Partition views at the lane pins
+   * - 21
+     - clean checkout of 28fd402, make signoff handoff, 12 threads: supply pins of the new hold buffers connected before the fixed cells are marked do-not-touch
+     - partition SIGNOFF PASS, views pass; top SIGNOFF FAIL (slack, electrical); make stopped before the own checks
+     - partition +78.8, top +34.3 (SS, extracted)
+     - 0
+     - partition +8.7, top -2.5 (FF, 3 endpoints)
+     - 0
+     - 0
+     - partition 2,955.9 um2
+     - Partition views at the lane pins

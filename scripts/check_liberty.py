@@ -10,8 +10,9 @@ SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 PROJECT = os.path.dirname(SCRIPTS)
 
 # Both sides come from the same timer, so only the output tables differ, where write_timing_model
-# leaves out the block's own wire between the output buffer and the pin (0.6 ps at most on the
-# partition). 1 ps stays well below what a changed database shows, such as one hold buffer (about 10 ps).
+# leaves out the block's own wire between its last cell and the pin. With every port buffer at its
+# pin that is 0.03 ps at most on the partition; 15 um of it cost 10 ps. 1 ps stays well below what a
+# changed database shows, such as one hold buffer (about 10 ps).
 TOLERANCE_PS = 1.0
 
 TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"((?:[^"\\]|\\.)*)"|([^\s(){}:;,"]+)|([(){}:;,])', re.S)

@@ -19,39 +19,48 @@ routed partition is in `runs/jc_subcarrier_routed.png`.
 
 ## Status
 
-Release 1.0. Both levels are signed off: run 15 built them from a clean
-checkout at commit `dc1a640` with `make signoff handoff THREADS=10
-SIGNOFF_FLAGS=--record`, and the whole sign-off runs of `jc_subcarrier` and
-then `jc_top` ended in SIGNOFF PASS in the `func` and `shift` modes, with the
-die area goals met. Both are recorded in `runs/signoff.csv`, and
-`signoff run --release` passed at each level on the same build. The
-project's own checks passed on it: flat timing of both levels at SS and FF in
-both modes, the clock report, the floorplan figures, the scan shift
-simulation of every chain of both routed levels, the four-state check, and
-each own check's bad case. The release run is recorded in the run record
+Release 1.0 is signed off; the current head is not. Run 15 built both levels
+from a clean checkout at commit `dc1a640` with `make signoff handoff
+THREADS=10 SIGNOFF_FLAGS=--record`, and the whole sign-off runs of
+`jc_subcarrier` and then `jc_top` ended in SIGNOFF PASS in the `func` and
+`shift` modes, with the die area goals met. Both are recorded in
+`runs/signoff.csv`, and `signoff run --release` passed at each level on the
+same build. The project's own checks passed on it: flat timing of both levels
+at SS and FF in both modes, the clock report, the floorplan figures, the scan
+shift simulation of every chain of both routed levels, the four-state check,
+and each own check's bad case. The release run is recorded in the run record
 "Release run 15", and the closure that led to it in "Top closure by class of
-miss".
+miss". The table below gives its figures.
 
-`make handoff` built every hand-off view, and one class of its checks fails.
-The partition's Liberty views at SS, FF and TT give a clock-to-output at the
-lane outputs up to 10.5 ps (SS) earlier than timing of the routed netlist,
-against a tolerance of 1 ps. The last buffer before a lane pin stands up to
-about 15 um away from it, and the timing model leaves out that wire. Holding
-the port nets alone did not cure it (run 16); the lane port buffers must also
-be placed at their pins. The top's views, the LEF views and the resolved
-constraints pass their checks. The fix needs both levels built again and is
-not in this release; the integration notes give the figures.
+In release 1.0 one class of hand-off checks fails: the partition's Liberty
+views give a lane clock-to-output up to 10.5 ps (SS) earlier than timing of
+the routed netlist, against a tolerance of 1 ps, because the last cell before
+a lane pin stood up to about 15 um from it and the timing model leaves out
+that wire. The head fixes this in the partition's tree stage
+(`flow/scripts/partition_post_cts.tcl`): each output port buffer and the
+single-load buffers and inverters behind it are fixed at the free sites
+nearest the pin before the other cells are legalized, and kept there. Run 21,
+from a clean checkout of commit `28fd402` with `make signoff handoff
+THREADS=12 SIGNOFF_FLAGS=--record`, gave:
 
-`signoff/pending` is empty. The commits after `dc1a640` change the flow
-scripts' object lookups (shown to find the same objects on run 14's
-databases, not rebuilt; the top's die margin moved from a literal into the
-configuration at the same value), the make targets of the own checks,
-comments and documents. None changes a constraint or the RTL. RTL is
+- `jc_subcarrier`: SIGNOFF PASS (27 checks), setup +78.8 ps at SS, hold
+  +8.7 ps at FF, IR 0.38% VDD and 0.41% VSS, 12.37 mW. Its Liberty views at
+  SS, FF and TT pass the hand-off check, worst clock-to-output difference
+  0.031 ps (the check run by hand on the run's views, sign-off netlist and
+  parasitics).
+- `jc_top`, built on those views: SIGNOFF FAIL, 27 checks passed, setup
+  +34.3 ps at SS. Hold misses by 2.5 ps at FF in both modes at three
+  endpoints, the worst at write data input `wdata_in[61]` of `u_sram2`, and six pins exceed the 320 ps slew limit by
+  up to 14 ps. The make stopped there, so the own checks and `make handoff`
+  did not run on this build.
+
+These misses stand in `signoff/pending`. The runs that led to the fix are in
+the run record "Partition views at the lane pins" (runs 16 to 21). RTL is
 frozen at commit `9060ca5`; the one change since is a simulation-only
 qualifier of an assertion (run record "Partition hold budgets and the routed
-ECO stage").
+ECO stage"). No constraint has changed since release 1.0.
 
-The top's setup margin is thin: +5.0 ps at SS, on a path from a configuration
+In release 1.0 the top's setup margin is thin: +5.0 ps at SS, on a path from a configuration
 register through a hold delay cell to an SRAM read address, which rests on
 the SRAM's typical-only timing view and is therefore an estimate.
 
