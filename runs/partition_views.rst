@@ -139,8 +139,15 @@ failed its sign-off:
         3 of 5328 endpoints miss, by 3.2 ps in all
     slew 6 pins over 320 ps at SS; worst _29044_/A 334.4 ps, u_sample_input.sample_data_q[68]/SI 333.9 ps
 
-The top's routed ECO had ended its hold passes at +5.1 ps (func) and +8.4 ps
-(shift) on its own extraction, with the touched nets not yet extracted, and
-then routed the whole design again. The causes of the hold and slew misses
-were not analysed in this session. Both stand in ``signoff/pending``. The
-top's own checks and the hand-off did not run on this build.
+The top's routed ECO ended its hold passes at FF at +5.1 ps (func) and
++8.4 ps (shift) on its own extraction. Its slew repair at SS, which runs
+after them, then found one slew violation and resized one instance: the
+hold cell ``hold4137`` on the missing path went from HB4xp67 in the routed
+database to BUFx2 in the final one, and the hold passes, which had already
+run, did not see the loss. The slew misses are at the loads of other HB4xp67
+hold cells from the tree stage, such as ``hold4288`` at x = 17.0 um driving
+the sample registers' inverters near x = 37 um, which the ECO's extraction
+before the whole design was routed again did not show over the limit. A
+next run would repair slew at SS before the hold passes at FF. Both misses
+stand in ``signoff/pending``. The top's own checks and the hand-off did not
+run on this build.

@@ -51,8 +51,10 @@ THREADS=12 SIGNOFF_FLAGS=--record`, gave:
 - `jc_top`, built on those views: SIGNOFF FAIL, 27 checks passed, setup
   +34.3 ps at SS. Hold misses by 2.5 ps at FF in both modes at three
   endpoints, the worst at write data input `wdata_in[61]` of `u_sram2`, and six pins exceed the 320 ps slew limit by
-  up to 14 ps. The make stopped there, so the own checks and `make handoff`
-  did not run on this build.
+  up to 14 ps. The hold miss comes from the routed ECO's slew repair at SS,
+  which runs after its hold passes at FF and resized a hold cell on that path.
+  The make stopped there, so the own checks and `make handoff` did not run on
+  this build.
 
 These misses stand in `signoff/pending`. The runs that led to the fix are in
 the run record "Partition views at the lane pins" (runs 16 to 21). RTL is
