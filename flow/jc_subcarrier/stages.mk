@@ -21,7 +21,7 @@ PART_ECO_INPUTS := $(PART_INPUTS) $(ECO_SCRIPTS)
 
 eco-part: route-part
 	$(STAMP) check $(PART_DIR)/eco.stamp $(PART_ECO_INPUTS) || \
-	  { $(call eco_flow,$(PART_FLOW),$(PART_RESULTS),$(PART_FINAL),constraints/jc_subcarrier,$(PART_ECO_HOLD_MARGIN)) && \
+	  { $(call eco_flow,$(PART_FLOW),$(PART_RESULTS),$(PART_FINAL),constraints/jc_subcarrier,$(PART_ECO_HOLD_MARGIN),) && \
 	    $(STAMP) write $(PART_DIR)/eco.stamp $(PART_ECO_INPUTS); }
 
 final-part: eco-part

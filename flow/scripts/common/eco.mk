@@ -1,22 +1,45 @@
 # routed ECO
+#
+# The ECO runs in rounds. A round repairs slew, capacitance and setup at the slow corner, then
+# hold at the fast corner, each mode in a session of its own on parasitics extracted just before
+# it, and, if any net changed, routes the whole design again (eco_route.tcl). Hold comes last, so
+# that no later resize takes back the delay that it adds (run 21: the slow pass resized a hold
+# cell after the hold passes and the top missed hold by 2.5 ps at FF).
+# Routing again moves the wires of nets that no session touched (run 21: one net went from
+# 8.4 to 13.2 fF and its slew from under 288 to 334 ps at SS), so each further round repairs what
+# the new wires broke. The first round repairs to the level's margins; the later rounds repair to
+# none, since a margin would make every round find new nets in it. A round that changes no net
+# ends the ECO; after the last round allowed, the design stands as routed and sign-off judges it.
+ECO_ROUNDS := 3
+
 # eco_stage(flow, eco results, sdc prefix, mode, corner, hold margin, other settings)
+# The shell variable round names the logs.
 eco_stage = rm -f $(2)/eco_$(4)_$(5).done $(2)/eco_$(4)_$(5).spef.done && \
 	$(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/common/eco_extract.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco_$(4)_$(5)_rcx ECO_STAGE=$(4)_$(5) ECO_DB=$(abspath $(2))/5_4_eco.odb >/dev/null && \
+	  RUN_LOG_NAME_STEM=5_4_eco_r$${round}_$(4)_$(5)_rcx ECO_STAGE=$(4)_$(5) ECO_DB=$(abspath $(2))/5_4_eco.odb >/dev/null && \
 	test -f $(2)/eco_$(4)_$(5).spef.done && \
 	$(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/common/eco_repair.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco_$(4)_$(5) CORNERS=$(5) ECO_STAGE=$(4)_$(5) ECO_HOLD_MARGIN=$(6) \
+	  RUN_LOG_NAME_STEM=5_4_eco_r$${round}_$(4)_$(5) CORNERS=$(5) ECO_STAGE=$(4)_$(5) ECO_HOLD_MARGIN=$(6) \
 	  ECO_SDC=$(abspath $(3).$(4).sdc) ECO_DB=$(abspath $(2))/5_4_eco.odb $(7) >/dev/null && \
 	test -f $(2)/eco_$(4)_$(5).done
 
-# eco_flow(flow, base results, eco results, sdc prefix, hold margin, settings of every session)
+# eco_flow(flow, base results, eco results, sdc prefix, hold margin, slew margin, settings of every session)
+# An empty slew margin leaves slew and capacitance repair out of the first round.
 eco_flow = mkdir -p $(3) && rm -f $(3)/eco_nets.txt $(3)/*.done && \
 	cp $(2)/5_route.odb $(3)/5_4_eco.odb && cp $(2)/5_route.sdc $(3)/5_route.sdc && \
-	$(call eco_stage,$(1),$(3),$(4),func,fast,$(5),$(6)) && \
-	$(call eco_stage,$(1),$(3),$(4),shift,fast,$(5),FREE_PORTS=scan_en $(6)) && \
-	$(call eco_stage,$(1),$(3),$(4),func,slow,$(5),$(6)) && \
-	$(call eco_stage,$(1),$(3),$(4),shift,slow,$(5),FREE_PORTS=scan_en $(6)) && \
-	$(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/common/eco_route.tcl) \
-	  RUN_LOG_NAME_STEM=5_5_eco_route CORNERS=slow ECO_DB=$(abspath $(3))/5_4_eco.odb \
-	  FLOW_SCRIPTS_COMMON=$(abspath flow/scripts/common) >/dev/null && \
-	test -f $(3)/eco_route.done
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  if [ $$round = 1 ]; then hold=$(5); slew="$(if $(6),ECO_REPAIR_DESIGN=$(6))"; \
+	  else hold=0; slew=ECO_REPAIR_DESIGN=0; fi; \
+	  rm -f $(3)/eco_nets.txt $(3)/eco_*.done && touch $(3)/eco_nets.txt && \
+	  $(call eco_stage,$(1),$(3),$(4),func,slow,$$hold,$$slew $(7)) && \
+	  $(call eco_stage,$(1),$(3),$(4),shift,slow,$$hold,$$slew FREE_PORTS=scan_en $(7)) && \
+	  $(call eco_stage,$(1),$(3),$(4),func,fast,$$hold,$(7)) && \
+	  $(call eco_stage,$(1),$(3),$(4),shift,fast,$$hold,FREE_PORTS=scan_en $(7)) && \
+	  $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/common/eco_route.tcl) \
+	    RUN_LOG_NAME_STEM=5_5_eco_r$${round}_route CORNERS=slow ECO_DB=$(abspath $(3))/5_4_eco.odb \
+	    FLOW_SCRIPTS_COMMON=$(abspath flow/scripts/common) >/dev/null && \
+	  test -f $(3)/eco_route.done || exit 1; \
+	  if ! grep -q . $(3)/eco_nets.txt; then echo "eco $(3): round $$round changed no net"; break; fi; \
+	  echo "eco $(3): round $$round changed $$(sort -u $(3)/eco_nets.txt | grep -c .) nets, routed again"; \
+	  cp $(3)/5_route.odb $(3)/5_4_eco.odb; \
+	done

@@ -18,7 +18,12 @@ set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty FREE_PORTS] } {
   unset_case_analysis [get_ports $::env(FREE_PORTS)]
 }
-puts "eco $::env(ECO_STAGE) before: setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"
+# worst slacks and the pins over the slew and capacitance limits, for the log
+proc eco_figures {} {
+  return "setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]\
+    slew violations [sta::max_slew_violation_count] capacitance violations [sta::max_capacitance_violation_count]"
+}
+puts "eco $::env(ECO_STAGE) before: [eco_figures]"
 
 # each net's pins and each cell's master and place, to find what the repair touches
 proc net_pins {block} {
@@ -89,6 +94,6 @@ puts $stream [join $touched "\n"]
 close $stream
 puts "eco $::env(ECO_STAGE): [llength $touched] nets to route again"
 
-puts "eco $::env(ECO_STAGE) after, touched nets unextracted: setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"
+puts "eco $::env(ECO_STAGE) after, touched nets unextracted: [eco_figures]"
 orfs_write_db $::env(ECO_DB)
 close [open $::env(RESULTS_DIR)/eco_$::env(ECO_STAGE).done w]
