@@ -37,7 +37,7 @@ route-top: grt-top
 # partition's layout merged
 eco-top: route-top
 	$(STAMP) check $(TOP_DIR)/eco.stamp $(TOP_ECO_INPUTS) || \
-	  { $(call eco_flow,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_FINAL),constraints/jc_top,$(TOP_ECO_HOLD_MARGIN),10) && \
+	  { $(call eco_flow,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_FINAL),constraints/jc_top,$(TOP_ECO_HOLD_MARGIN),ECO_REPAIR_DESIGN=10 ECO_DELAY_CELL_SLEW=213) && \
 	    $(STAMP) write $(TOP_DIR)/eco.stamp $(TOP_ECO_INPUTS); }
 
 final-top: eco-top

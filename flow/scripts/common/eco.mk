@@ -6,9 +6,10 @@
 # that no later resize takes back the delay that it adds (run 21: the slow pass resized a hold
 # cell after the hold passes and the top missed hold by 2.5 ps at FF).
 # Routing again moves the wires of nets that no session touched (run 21: one net went from
-# 8.4 to 13.2 fF and its slew from under 288 to 334 ps at SS), so each further round repairs what
-# the new wires broke. The first round repairs to the level's margins; the later rounds repair to
-# none, since a margin would make every round find new nets in it. A round that changes no net
+# 8.9 to 13.2 fF and its slew from 237 to 334 ps at SS), so each further round repairs what
+# the new wires broke. The first round repairs to the level's margins (at the top, also the delay
+# cells whose slew the new wires could take over the limit, eco_repair.tcl); the later rounds
+# repair to none, since a margin would make every round find new nets in it. A round that changes no net
 # ends the ECO; after the last round allowed, the design stands as routed and sign-off judges it.
 ECO_ROUNDS := 3
 
@@ -23,16 +24,17 @@ eco_stage = rm -f $(2)/eco_$(4)_$(5).done $(2)/eco_$(4)_$(5).spef.done && \
 	  ECO_SDC=$(abspath $(3).$(4).sdc) ECO_DB=$(abspath $(2))/5_4_eco.odb $(7) >/dev/null && \
 	test -f $(2)/eco_$(4)_$(5).done
 
-# eco_flow(flow, base results, eco results, sdc prefix, hold margin, slew margin, settings of every session)
-# An empty slew margin leaves slew and capacitance repair out of the first round.
+# eco_flow(flow, base results, eco results, sdc prefix, hold margin, settings of the first round's
+#          slow sessions, settings of every session)
+# The first round's slow sessions repair slew and capacitance only where the level asks for it.
 eco_flow = mkdir -p $(3) && rm -f $(3)/eco_nets.txt $(3)/*.done && \
 	cp $(2)/5_route.odb $(3)/5_4_eco.odb && cp $(2)/5_route.sdc $(3)/5_route.sdc && \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  if [ $$round = 1 ]; then hold=$(5); slew="$(if $(6),ECO_REPAIR_DESIGN=$(6))"; \
-	  else hold=0; slew=ECO_REPAIR_DESIGN=0; fi; \
+	  if [ $$round = 1 ]; then hold=$(5); slow="$(6)"; \
+	  else hold=0; slow=ECO_REPAIR_DESIGN=0; fi; \
 	  rm -f $(3)/eco_nets.txt $(3)/eco_*.done && touch $(3)/eco_nets.txt && \
-	  $(call eco_stage,$(1),$(3),$(4),func,slow,$$hold,$$slew $(7)) && \
-	  $(call eco_stage,$(1),$(3),$(4),shift,slow,$$hold,$$slew FREE_PORTS=scan_en $(7)) && \
+	  $(call eco_stage,$(1),$(3),$(4),func,slow,$$hold,$$slow $(7)) && \
+	  $(call eco_stage,$(1),$(3),$(4),shift,slow,$$hold,$$slow FREE_PORTS=scan_en $(7)) && \
 	  $(call eco_stage,$(1),$(3),$(4),func,fast,$$hold,$(7)) && \
 	  $(call eco_stage,$(1),$(3),$(4),shift,fast,$$hold,FREE_PORTS=scan_en $(7)) && \
 	  $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/common/eco_route.tcl) \

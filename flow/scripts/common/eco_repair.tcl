@@ -56,6 +56,30 @@ set_dont_use $::env(DONT_USE_CELLS)
 if { [env_var_exists_and_non_empty ECO_REPAIR_DESIGN] } {
   repair_design -slew_margin $::env(ECO_REPAIR_DESIGN) -cap_margin $::env(ECO_REPAIR_DESIGN)
 }
+
+# The delay cells (HB*) have the kit's weakest output. When the ECO routes the whole design again,
+# some long nets of the top come back with half as much again of resistance and capacitance (run
+# 21: net4284, driven by the tree stage's hold cell hold4288, went from 912 to 1385 ohm and from
+# 8.9 to 13.2 fF), and delay cells on them then broke the slew limit. Where a level gives a
+# threshold, every delay cell whose output slew is above it becomes a buffer of the same
+# threshold voltage; the hold passes of the round, which come after this one, put back the delay
+# with cells near the loads.
+if { [env_var_exists_and_non_empty ECO_DELAY_CELL_SLEW] } {
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^HB[0-9]xp67_ASAP7_75t_([RLS]+)$} $master -> vt] || [$inst isDoNotTouch] } {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/Y]
+    if { $pin eq "" || [get_property $pin slew_max] <= $::env(ECO_DELAY_CELL_SLEW) } {
+      continue
+    }
+    lappend swapped "[$inst getName] ([format %.1f [get_property $pin slew_max]] ps)"
+    replace_cell [$inst getName] BUFx2_ASAP7_75t_$vt
+  }
+  puts "eco $::env(ECO_STAGE): [llength $swapped] delay cells over $::env(ECO_DELAY_CELL_SLEW) ps made buffers: $swapped"
+}
 repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
 
 # only new and resized cells move
