@@ -15,8 +15,11 @@ PART_RESULTS := $(PART_DIR)/results/asap7/jc_subcarrier/base
 TOP_RESULTS := $(TOP_DIR)/results/asap7/jc_top/base
 PART_FINAL := $(PART_DIR)/results/asap7/jc_subcarrier/eco
 TOP_FINAL := $(TOP_DIR)/results/asap7/jc_top/eco
+# hold margin of the routed ECO at both levels: routing the whole design again after it took up
+# to 8 ps of hold at FF from the SRAM write data paths of the top (run record "Routed ECO in
+# rounds", trial 2, repaired to 5 ps)
 PART_ECO_HOLD_MARGIN ?= 10
-TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN ?= 10
 PART_CONFIG := flow/jc_subcarrier/config.mk
 TOP_CONFIG := flow/jc_top/config.mk
 

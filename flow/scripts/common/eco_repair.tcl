@@ -52,8 +52,14 @@ foreach inst [$block getInsts] {
 # The HB4xp67 delay cell stays barred here. Placed after routing, two of them on the partition
 # and several on the top got no pin access, and their nets stayed unrouted.
 set_dont_use $::env(DONT_USE_CELLS)
+# In the rounds after the first (ECO_ONLY_VIOLATED), each repair runs only where its check fails
+# on the new wires, and then to the same margins as in the first round, so that a round which
+# finds nothing wrong changes nothing.
+set only_violated [expr { [env_var_exists_and_non_empty ECO_ONLY_VIOLATED] && $::env(ECO_ONLY_VIOLATED) }]
+
 # slew and capacitance on the routed wires first, where a level asks for it
-if { [env_var_exists_and_non_empty ECO_REPAIR_DESIGN] } {
+set electrical_misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+if { [env_var_exists_and_non_empty ECO_REPAIR_DESIGN] && (!$only_violated || $electrical_misses > 0) } {
   repair_design -slew_margin $::env(ECO_REPAIR_DESIGN) -cap_margin $::env(ECO_REPAIR_DESIGN)
 }
 
@@ -80,7 +86,20 @@ if { [env_var_exists_and_non_empty ECO_DELAY_CELL_SLEW] } {
   }
   puts "eco $::env(ECO_STAGE): [llength $swapped] delay cells over $::env(ECO_DELAY_CELL_SLEW) ps made buffers: $swapped"
 }
-repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
+set checks {}
+if { !$only_violated || [sta::worst_slack_cmd max] < 0 } {
+  lappend checks -setup
+}
+if { !$only_violated || [sta::worst_slack_cmd min] < 0 } {
+  lappend checks -hold
+}
+if { [llength $checks] == 2 } {
+  repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
+} elseif { [llength $checks] == 1 } {
+  repair_timing {*}$checks -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal
+} else {
+  puts "eco $::env(ECO_STAGE): no setup or hold miss, timing repair left out"
+}
 
 # only new and resized cells move
 set locked {}
