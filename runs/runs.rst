@@ -232,3 +232,33 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      - partition 2,955.9 um2
      - Partition views at the lane pins
+   * - 21a
+     - jc_top, ECO trial on run 21's routed database, commit bb451f8: ECO in rounds, slow sessions before hold, later rounds without margin
+     - routed ECO, stopped in its third round
+     - top +33.9 (SS, ECO's extraction)
+     - 0
+     - top -35.2 before the third round's repair (FF)
+     - 0
+     - not run
+     - not measured
+     - Routed ECO in rounds
+   * - 21b
+     - jc_top, ECO trial, commit fd33e0d: delay cells over 213 ps made buffers in the first round
+     - routed ECO, stopped in its second round
+     - top +34.2 (SS, ECO's extraction)
+     - 0
+     - top -3.0 after the first round's routing (FF)
+     - 0
+     - not run
+     - not measured
+     - Routed ECO in rounds
+   * - 21c
+     - jc_top, ECO trial, commit a11a2a7: later rounds repair only what fails, top hold margin 10 ps
+     - routed ECO, converged in three rounds
+     - top +32.4 (SS, ECO's extraction)
+     - 0
+     - top +12.4 (FF, ECO's extraction)
+     - 0
+     - 0 (detailed route)
+     - not measured
+     - Routed ECO in rounds
