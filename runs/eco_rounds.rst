@@ -129,3 +129,14 @@ design again is what moves such wires; an ECO that routed only the changed
 nets would not, and was not tried to the end in this session: in a short
 trial, a new session's global route took up only the ten nets whose wires had
 been removed, but the detailed router then worked over the whole design.
+
+Release run 22
+--------------
+
+The release run (run record "Release run 22") built both levels from a clean
+checkout of ``a11a2a7``. The partition's ECO inserted two hold buffers in its
+first round, routed the design again and found nothing in the second; the
+partition repeated run 21's slacks. The top's ECO repeated trial 3 round by
+round, and its whole sign-off run passed with setup +32.4 ps at SS, hold
++12.4 ps at FF and no pin over the slew or capacitance limit, the same
+figures as the ECO's own extraction after its last round.

@@ -149,5 +149,6 @@ hold cells from the tree stage, such as ``hold4288`` at x = 17.0 um driving
 the sample registers' inverters near x = 37 um, which the ECO's extraction
 before the whole design was routed again did not show over the limit. A
 next run would repair slew at SS before the hold passes at FF. Both misses
-stand in ``signoff/pending``. The top's own checks and the hand-off did not
-run on this build.
+stood in ``signoff/pending``, and the top's own checks and the hand-off did
+not run on this build. The run record "Routed ECO in rounds" follows the
+fix, and release run 22 signed off both levels with it.

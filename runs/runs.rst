@@ -262,3 +262,13 @@ The records named in the last column give the reports and the diagnosis.
      - 0 (detailed route)
      - not measured
      - Routed ECO in rounds
+   * - 22
+     - clean checkout of a11a2a7, make signoff handoff, 10 threads: routed ECO in rounds (release 1.1)
+     - both levels SIGNOFF PASS (the top after the stale pending rows were removed); own flat timing's port budget check missed at SS; hand-off checks pass
+     - partition +78.8, top +32.4 (SS, extracted)
+     - 0
+     - partition +8.7, top +12.4 (FF)
+     - 0
+     - 0
+     - partition 2,955.9 um2, top 3,284.3 um2
+     - Release run 22

@@ -19,76 +19,67 @@ routed partition is in `runs/jc_subcarrier_routed.png`.
 
 ## Status
 
-Release 1.0 is signed off; the current head is not. Run 15 built both levels
-from a clean checkout at commit `dc1a640` with `make signoff handoff
-THREADS=10 SIGNOFF_FLAGS=--record`, and the whole sign-off runs of
-`jc_subcarrier` and then `jc_top` ended in SIGNOFF PASS in the `func` and
-`shift` modes, with the die area goals met. Both are recorded in
-`runs/signoff.csv`, and `signoff run --release` passed at each level on the
-same build. The project's own checks passed on it: flat timing of both levels
-at SS and FF in both modes, the clock report, the floorplan figures, the scan
-shift simulation of every chain of both routed levels, the four-state check,
-and each own check's bad case. The release run is recorded in the run record
-"Release run 15", and the closure that led to it in "Top closure by class of
-miss". The table below gives its figures.
+Release 1.1 is signed off at both levels. Run 22 built both levels from a
+clean checkout of commit `a11a2a7` with `make signoff handoff THREADS=10
+SIGNOFF_FLAGS=--record`. The partition's whole sign-off run ended in SIGNOFF
+PASS. The top's first one failed only on three rows of `signoff/pending` left
+from run 21, whose misses no longer occurred ("nothing fails under the
+pending row"); commit `0700485` emptied the list and changed nothing else,
+and the top's whole sign-off run on the same build then ended in SIGNOFF
+PASS. Both are recorded in `runs/signoff.csv`, and `signoff run --release`
+passed at the partition on the same build (the top's is given in the run
+record "Release run 22"). The table below gives run 22's figures.
 
-In release 1.0 one class of hand-off checks fails: the partition's Liberty
-views give a lane clock-to-output up to 10.5 ps (SS) earlier than timing of
-the routed netlist, against a tolerance of 1 ps, because the last cell before
-a lane pin stood up to about 15 um from it and the timing model leaves out
-that wire. The head fixes this in the partition's tree stage
-(`flow/scripts/partition_post_cts.tcl`): each output port buffer and the
-single-load buffers and inverters behind it are fixed at the free sites
-nearest the pin before the other cells are legalized, and kept there. Run 21,
-from a clean checkout of commit `28fd402` with `make signoff handoff
-THREADS=12 SIGNOFF_FLAGS=--record`, gave:
+One of the project's own checks fails in release 1.1. Flat timing of both
+levels passes at SS and FF in both modes, but its check of the partition's
+port budgets finds that the top's lane registers need the lane words held
+68.6 to 69.7 ps after the partition's mean clock arrival at SS, while the
+partition's minimum output delay covers 65 ps (45.8 to 47.1 ps at FF). The
+partition's own hold check at SS is therefore up to 4.7 ps optimistic at the
+lane outputs, which its +36.5 ps of hold at SS covers; flat hold passes with
++36.5 ps at SS and +9.8 ps at FF. Widening the minimum output delay needs
+the partition to be built again and is not done in this release. Every other
+own check and every hand-off check passed on run 22's build, including the
+partition's Liberty views at the lane pins, which failed in release 1.0.
 
-- `jc_subcarrier`: SIGNOFF PASS (27 checks), setup +78.8 ps at SS, hold
-  +8.7 ps at FF, IR 0.38% VDD and 0.41% VSS, 12.37 mW. Its Liberty views at
-  SS, FF and TT pass the hand-off check, worst clock-to-output difference
-  0.031 ps (the check run by hand on the run's views, sign-off netlist and
-  parasitics).
-- `jc_top`, built on those views: SIGNOFF FAIL, 27 checks passed, setup
-  +34.3 ps at SS. Hold misses by 2.5 ps at FF in both modes at three
-  endpoints, the worst at write data input `wdata_in[61]` of `u_sram2`, and six pins exceed the 320 ps slew limit by
-  up to 14 ps. The hold miss comes from the routed ECO's slew repair at SS,
-  which runs after its hold passes at FF and resized a hold cell on that path.
-  The make stopped there, so the own checks and `make handoff` did not run on
-  this build.
+Run 22 differs from release 1.0 (run 15, commit `dc1a640`) in two ways: the
+partition's tree stage fixes each lane output buffer and the cells behind it
+at the pin edge (run record "Partition views at the lane pins"), and the
+routed ECO runs in rounds, with hold repaired last and the top's weakest
+delay cells turned into buffers, until a routing of the whole design leaves
+nothing to repair (run record "Routed ECO in rounds"). The release run is
+recorded in "Release run 22". RTL is frozen at commit `9060ca5`; the one
+change since is a simulation-only qualifier of an assertion. No constraint
+has changed since release 1.0.
 
-These misses stand in `signoff/pending`. The runs that led to the fix are in
-the run record "Partition views at the lane pins" (runs 16 to 21). RTL is
-frozen at commit `9060ca5`; the one change since is a simulation-only
-qualifier of an assertion (run record "Partition hold budgets and the routed
-ECO stage"). No constraint has changed since release 1.0.
+The top's setup and hold figures at the SRAM ports rest on the SRAM's
+typical-only timing view and are estimates.
 
-In release 1.0 the top's setup margin is thin: +5.0 ps at SS, on a path from a configuration
-register through a hold delay cell to an SRAM read address, which rests on
-the SRAM's typical-only timing view and is therefore an estimate.
-
-| Target | Limit | Measured in run 15 | Source |
+| Target | Limit | Measured in run 22 | Source |
 |---|---|---|---|
 | Throughput | 16 samples per core cycle | 16 | sign-off bench, workload test |
 | Pilot pin to partition port | at most 9 clk_d4 cycles | 8.25 (33 core cycles) | specification, Latency |
 | Partition cells (estimate 24,000) | at most 72,000 | 21,135 synthesized, 20,090 without buffers and ties | sign-off size |
 | Top's own cells (estimate 14,000) | at most 42,000 | 18,910 synthesized, 17,961 without buffers and ties | sign-off size |
-| Setup at SS, extracted | 0 ps | partition +56.4 ps, top +5.0 ps | sign-off slack |
-| Hold at SS, TT and FF, extracted | 0 ps | partition +10.3 ps, top +8.2 ps (both at FF) | sign-off slack |
-| Flat timing, SS and FF, both modes | 0 ps | setup +5.0 ps, hold +8.2 ps | own flat timing |
-| clk_core insertion from the corner pin | 595 ps | 488.0 ps SS, 324.2 ps FF | own clock report |
-| Divided clock insertion | 714 ps | clk_d4 446.7 ps, clk_d2 505.2 ps (SS) | own clock report |
-| Skew per domain across the hierarchy | 100 ps | clk_core 58.6 ps, clk_d4 26.2 ps, clk_d2 9.0 ps | own clock report |
-| Skew at ratio-crossing pairs, SS and FF | 60 ps | 49.7 ps | own clock report |
+| Setup at SS, extracted | 0 ps | partition +78.8 ps, top +32.4 ps | sign-off slack |
+| Hold at SS, TT and FF, extracted | 0 ps | partition +8.7 ps, top +12.4 ps (both at FF) | sign-off slack |
+| Flat timing, SS and FF, both modes | 0 ps | setup +29.4 ps, hold +9.8 ps | own flat timing |
+| Partition port budgets in flat timing | output hold at most 65 ps | 69.7 ps at SS (missed), 47.1 ps at FF | own flat timing |
+| clk_core insertion from the corner pin | 595 ps | 489.0 ps SS, 321.5 ps FF | own clock report |
+| Divided clock insertion | 714 ps | clk_d4 446.9 ps, clk_d2 512.4 ps (SS) | own clock report |
+| Skew per domain across the hierarchy | 100 ps | clk_core 60.9 ps, clk_d4 23.6 ps, clk_d2 8.7 ps | own clock report |
+| Skew at ratio-crossing pairs, SS and FF | 60 ps | 57.1 ps (clk_core to clk_d2, SS) | own clock report |
 | Die area (goals) | partition 5,200 um2, top 34,250 um2 | 5,187.3 and 34,169 um2 | sign-off goals |
 | Partition utilization | 58% | 58.3% of the core at the floorplan, 62.8% routed | floorplan figures |
 | Channels between partitions | at most 12 um | 4.0 um | floorplan figures |
-| SLVT share | at most 35% | partition 28.1%, top 8.6% | floorplan figures |
-| Static IR drop | partition 1.0%, top 1.5%, sum 2.5% per rail | partition 0.38% VDD, 0.40% VSS; top 1.26% VDD, 1.25% VSS; sums 1.64% and 1.65% | sign-off ir |
+| SLVT share | at most 35% | partition 28.1%, top 8.5% | floorplan figures |
+| Static IR drop | partition 1.0%, top 1.5%, sum 2.5% per rail | partition 0.38% VDD, 0.41% VSS; top 1.24% VDD, 1.26% VSS; sums 1.62% and 1.67% | sign-off ir |
 | Power, workload at TT | none | top 91.2 mW (estimate), partition 12.4 mW | sign-off power |
 | DRC, LVS | none beyond a stock block's markers | none at either level | sign-off drc and lvs |
 | Coverage | 90% lines and branches | partition 99.4% and 99.6%, top 99.6% and 99.7% | sign-off coverage |
 | Mutants | 85% of all, 70% of control | top 29 of 30 and 19 of 20, partition 30 of 30 and 20 of 20 | sign-off mutants |
 | Scan chains shift | every chain | 4 partition and 20 top chains pass | own scan shift simulation |
+| Hand-off views | each checked | every LEF, Liberty and resolved SDC check passes | make handoff |
 
 The top's IR drop and power include each partition's power from its own
 sign-off run and, for each SRAM, the Liberty view's power plus the 3 mW that
