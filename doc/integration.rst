@@ -7,27 +7,37 @@ feeds it one core clock at the south-west corner, the ring clock on the north
 edge and both supplies on its M7 straps. The block routes on M1 to M7. These notes give what the
 chip must provide, what it receives and what the hand-off views contain. The
 port timing at cycle level and the register map are those of the interface
-document. Both levels passed their whole sign-off runs in run 15 of the table
-of runs, which built them from a clean checkout, and each figure below names
+document.
+
+The notes describe release 1.1, which run 22 of the table of runs built from a
+clean checkout of commit ``a11a2a7``. Both levels passed their whole sign-off
+runs in run 22. The top's run passed on the same build after commit
+``0700485``, which emptied the list of pending misses and changed no flow
+input. One of the project's own checks fails in this release, the partition's
+port budget for lane hold at SS (see Port budgets), so the design is not
+signed off. Each figure below names
 the run that gave it.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Sign-off (run 15)
+   * - Sign-off
      - Setup, SS
      - Hold, FF
-   * - ``jc_top``
-     - +5.0 ps (estimate)
-     - +8.2 ps
-   * - ``jc_subcarrier``
-     - +56.4 ps
-     - +10.3 ps
+   * - ``jc_top`` (run 22)
+     - +32.4 ps
+     - +12.4 ps (estimate)
+   * - ``jc_subcarrier`` (run 22)
+     - +78.8 ps
+     - +8.7 ps
 
-The top's worst setup path runs from ``u_config.offset[7]`` to the read
-address of ``u_sram1`` (``raddr_in[6]``) and ends on the SRAM's typical-only
-model, so its slack is an estimate.
+The top's worst setup path runs from the ``div_sync`` input to
+``u_divider.sync_1``. Its worst hold path ends on the write data of
+``u_sram0`` (``wdata_in[17]``) and on the SRAM's typical-only model, so that
+slack is an estimate. The project's flat timing of run 22, which times both
+routed levels together, gives +29.4 ps of setup at SS and +9.8 ps of hold at
+FF.
 
 Pins
 ----
@@ -40,7 +50,7 @@ the west strip. The partition has its inputs and its scan outputs on the west
 edge and drives its lane word and ``clk_d2_out`` on the east edge, all on M4.
 
 The tables are written by ``make pin-maps`` from the routed databases. Those
-below come from the routed databases of both levels of run 15.
+below come from the routed databases of both levels of run 22.
 
 .. include:: pins_jc_top.rst
 
@@ -80,69 +90,69 @@ registers must therefore be timed against these arrivals:
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Mean arrival at the top's registers (run 15, sign-off)
+   * - Mean arrival at the top's registers (run 22, sign-off)
      - SS
      - TT
      - FF
    * - ``clk_core``, ``func``
-     - 415.8 ps
-     - 321.2 ps
-     - 266.3 ps
+     - 415.0 ps
+     - 320.6 ps
+     - 265.8 ps
    * - ``clk_core``, ``shift``
-     - 401.0 ps
-     - 306.1 ps
-     - 251.2 ps
+     - 402.7 ps
+     - 307.7 ps
+     - 252.7 ps
    * - ``clk_d4``
-     - 401.6 ps
-     - 301.3 ps
-     - 243.8 ps
+     - 404.0 ps
+     - 304.3 ps
+     - 247.0 ps
    * - ``clk_d2`` (lane registers)
-     - 460.8 ps
-     - 359.0 ps
-     - 303.4 ps
+     - 467.5 ps
+     - 365.7 ps
+     - 309.8 ps
    * - ``clk_ring``
-     - 243.1 ps
-     - 174.3 ps
-     - 136.5 ps
+     - 242.5 ps
+     - 173.9 ps
+     - 136.0 ps
 
 The insertion across the hierarchy, from the corner pin to every register of
 the top and of the four partitions, is that of the flat clock report of
-run 15:
+run 22:
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Flat insertion (run 15)
+   * - Flat insertion (run 22)
      - SS
      - FF
      - Limit
    * - ``clk_core``, latest register or SRAM clock pin
-     - 488.0 ps
-     - 324.2 ps
+     - 489.0 ps
+     - 321.5 ps
      - 595 ps
    * - ``clk_core``, register arrivals from earliest to latest
-     - 396.0 to 454.6 ps
-     - 244.2 to 301.3 ps
+     - 394.4 to 455.3 ps
+     - 242.6 to 298.9 ps
      - 100 ps apart
    * - ``clk_d4``, latest register
-     - 446.7 ps
-     - 277.2 ps
+     - 446.9 ps
+     - 278.2 ps
      - 714 ps
    * - ``clk_d2``, latest lane register
-     - 505.2 ps
-     - 333.5 ps
+     - 512.4 ps
+     - 340.3 ps
      - 714 ps
    * - ``clk_ring``, latest register, from its north pin
-     - 286.9 ps
-     - 163.4 ps
+     - 283.5 ps
+     - 159.2 ps
      -
 
 The partition expects one ``clk_core`` arrival at the four partition pins and
-adds its own tree behind the pin. In its own sign-off (run 15) the mean
-register arrival is 234.2 ps after the pin at SS and 148.4 ps at FF. Its timing
-views of run 15 carry clock tree paths from 72.8 to 232.0 ps at SS and from
-57.3 to 160.5 ps at FF.
+adds its own tree behind the pin. In its own sign-off (run 22) the mean
+register arrival is 232.6 ps after the pin at SS and 146.7 ps at FF. Its timing
+views of run 22 carry clock tree paths from 78.9 to 231.4 ps at SS and from
+62.8 to 158.3 ps at FF.
 
 Equalizer phase
 ---------------
@@ -245,6 +255,18 @@ The lane words are launched on ``clk_core`` inside the partitions and leave
 the top from its ``clk_d2`` lane registers. The partitions' own port budgets
 are those of the specification, Clock plan.
 
+The lane hold budget is missed in release 1.1. The project's flat
+timing compares every partition port with its budget on the flat paths. In
+run 22 the top's lane registers need the lane words held 68.6 to 69.7 ps after
+the partition's mean clock arrival at SS (``u_sc0`` to ``u_sc3``), while the
+partition's minimum output delay of -65 ps covers only 65 ps. At FF they need
+45.8 to 47.1 ps, within the budget. The partition's own hold check at SS is
+therefore up to 4.7 ps optimistic at the lane outputs. In its sign-off of
+run 22 the worst hold slack at any output at SS is +110.4 ps, and the flat
+hold with both routed netlists passes with +36.5 ps at SS and +9.8 ps at FF.
+A wider minimum output delay in the partition's constraints would remove the
+miss, but it needs both levels to be built again and is not in this release.
+
 Scan
 ----
 
@@ -284,7 +306,7 @@ has only an inverted output, so some chains invert.
      - 516
      - three lockup latches between the lanes
 
-The lengths are those of the scan shift simulation on the routed top of run 15
+The lengths are those of the scan shift simulation on the routed top of run 22
 with its routed partitions, which shifted every chain and passed. The top's
 14 reset synchronizer flops have an asynchronous reset and are on no chain.
 
@@ -366,26 +388,26 @@ and the partition's abstract, so the top's power and IR figures are estimates.
      - Share
      - VDD
      - VSS
-   * - Top (run 15, estimate)
+   * - Top (run 22, estimate)
      - 1.5%
+     - 1.24%
      - 1.26%
-     - 1.25%
-   * - Partition (run 15)
+   * - Partition (run 22)
      - 1.0%
      - 0.38%
-     - 0.40%
+     - 0.41%
    * - Sum (estimate)
      - 2.5%
-     - 1.64%
-     - 1.65%
+     - 1.62%
+     - 1.67%
 
-The top's worst drops are 8.81 mV on VDD at ``clock_u_sram2`` and 8.76 mV on
-VSS at ``u_sram0``. Under the sustained workload the sign-off power check of
-run 15 gives 91.19 mW at TT (estimate). Of this, 83.70 mW is counted in the
-macros and 7.49 mW in the top's own cells. In the macros each of the four
-partitions counts with the 12.38 mW of the partition's own sign-off in run 15,
-and the four SRAMs count with 34.18 mW, which is 22.18 mW of Liberty power and
-the 3 mW added for each SRAM.
+The top's worst drops in run 22 are 8.71 mV on VDD at ``clock_u_sram2`` and
+8.80 mV on VSS at ``u_sram0``. Under the sustained workload the sign-off power
+check of run 22 gives 91.22 mW at TT (estimate). Of this, 83.68 mW is counted
+in the macros and 7.54 mW in the top's own cells. In the macros each of the
+four partitions counts with the 12.37 mW of the partition's own sign-off in
+run 22, and the four SRAMs count with 34.18 mW, which is 22.18 mW of Liberty
+power and the 3 mW added for each SRAM.
 
 Hand-off views
 --------------
@@ -394,7 +416,12 @@ Hand-off views
 writes the top's LEF and Liberty and the resolved constraints of both levels,
 checks every view with one report each under ``checks``, and writes a manifest
 (``manifest.csv``) with the source, run, commit and checksum of each file. The
-manifest is written even when a check fails.
+manifest is written even when a check fails. The manifest of run 22 lists
+39 files, and its commit column reads ``0700485 with uncommitted changes``
+for every one of them. The clone was at that commit when the hand-off ran,
+and the run had rewritten its sign-off record and layout pictures under
+``runs/``. The layouts were built at ``a11a2a7``, which differs from
+``0700485`` in no flow input or constraint.
 
 .. list-table::
    :header-rows: 1
@@ -453,32 +480,18 @@ slack at every port must agree with the original constraints within 0.1 ps.
 ``tests/run_resolved_sdc_case.sh`` shows the check failing on a changed input
 delay and on a file that sources the sign-off SDC procedures.
 
-In the hand-off of run 15 both LEF checks, both Liberty checks of the top and
-all four resolved constraint checks pass. The three Liberty views of the
-partition fail the clock-to-output comparison. Of their 1876 table points,
-214 (SS), 164 (FF) and 187 (TT) differ from the routed netlist by more than
-1 ps, nearly all at ``lane_data`` and a few at ``lane_valid`` and
-``scan_out``. The view is lower by up to 10.5 ps (SS), 4.5 ps (FF) and 6.6 ps
-(TT), at the lightest load of ``lane_data[39]``, and higher by at most 1.6 ps.
-Timing through these views therefore sees the lane words up to that much
-early, which is optimistic for setup at the top's lane registers. The flat
-timing of run 15, which times the routed partitions instead of their views,
-passes, and the top's worst setup slack there is the same +5.0 ps at SS
-(estimate). The cause is in the partition's layout. Its hold repair for the
--65 ps minimum output delay puts delay buffers between the lane output
-buffers and the pins, some of them about 23 um of wire from their pin, the
-port buffers themselves are not all placed at their pins, and the timing
-model leaves out the wire between a block's last cell and its pin.
-Until the partition keeps a buffer at every lane pin, add up to 10.5 ps (SS)
-to the view's lane clock-to-output where setup at the lane registers is
-judged from the view.
-
-The partition's flow after release 1.0 fixes each port buffer and the
-single-load cells behind it at the pin edge. Its views from run 21 pass the
-comparison at SS, FF and TT, with a worst clock-to-output difference of
-0.031 ps, but the top built on them in that run is not signed off (run record
-"Partition views at the lane pins"), so the figures in these notes remain
-those of run 15.
+In the hand-off of run 22 every check passes: both LEF checks, the five
+Liberty checks (the partition at SS, FF and TT, the top at SS and FF) and the
+four resolved constraint checks. The largest difference between a view and
+its routed netlist is 0.031 ps on the partition, at the clock-to-output of
+``clk_d2_out``, and 0.124 ps on the top, at the clock-to-output of
+``scan_out[4]``. Setup, hold and clock tree paths agree to within 0.001 ps.
+The partition's lane clock-to-output, which the views of release 1.0 gave up
+to 10.5 ps early at SS, now agrees with the routed netlist. The partition's
+tree stage fixes each port buffer at the free site nearest its pin, and each
+single-load buffer or inverter behind it next to its load, so that the wire
+behind the last cell, which a view leaves out, stays short (run record
+"Partition views at the lane pins").
 
 Resolved constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -490,14 +503,12 @@ constraints with each of these references written out as a
 ``-reference_pin`` on that register's clock pin and the clocks set
 propagated. The register is chosen at SS, while sign-off chooses one at every
 corner, so at FF the resolved file refers the port delays to the register that
-is nearest the mean at SS. Read at FF on the routed netlists of run 15, the
-resolved ``func`` files move the port slacks by at most 2.6 ps on the partition
-and 2.1 ps on the top against the original constraints. The pin
-names are those of the routed netlist, and the files must be written again
-after any change to it.
+is nearest the mean at SS. How far this moves the port slacks at FF was not
+measured in run 22. The pin names are those of the routed netlist, and the
+files must be written again after any change to it.
 
-On the routed netlists of run 15 all four resolved files pass their check,
-with no slack changed by more than 0.0001 ps.
+On the routed netlists of run 22 all four resolved files pass their check,
+with every port slack unchanged to 0.0001 ps.
 
 Left out of the views
 ~~~~~~~~~~~~~~~~~~~~~
@@ -508,8 +519,8 @@ Left out of the views
 * The ``clk_ring`` ports (``ring_in_*``, ``ring_out_*``, ``rst_ring_n``),
   whose budget is 4.0 ns in the ``func`` constraints.
 * The earliest clock-to-output. Each output keeps only its latest path. On the
-  partition's views of run 15 the earliest path at ``lane_data`` is up to
-  26.9 ps (SS) and 14.3 ps (FF) earlier, so a hold check through the view is
+  partition's views of run 22 the earliest path at ``lane_data`` is up to
+  26.6 ps (SS) and 14.6 ps (FF) earlier, so a hold check through the view is
   optimistic by that much. The flat timing covers it.
 * ``shift`` mode, because the views are written for ``func`` only.
 * Recovery and removal of ``rst_core_n``, which appear as setup and hold arcs.

@@ -121,8 +121,10 @@ report::
 The top's lane registers need the lane words held up to 69.7 ps after the
 partition's mean clock arrival at SS, and the partition's constraints
 promise 65 ps (minimum output delay of -65 ps). At SS the partition's own
-hold at those outputs is +36.5 ps, so the 4.7 ps are covered, and the binding
-corner, FF, needs 47.1 ps. In release 1.0 the need was 59.6 ps. The cause
+hold slack at the lane outputs is at least +119.9 ps (sign-off, ``func``), so
+the 4.7 ps are covered, and the binding corner, FF, needs 47.1 ps. The miss
+stands in ``signoff/pending`` under the key ``flat_timing``, and with it the
+design is not signed off although both levels pass their sign-off runs. In release 1.0 the need was 59.6 ps. The cause
 was not traced in this run; the top's lane registers and the partition's
 lane buffers both moved between the two releases. The fix is a wider
 minimum output delay in the partition's constraints, which needs both

@@ -19,28 +19,33 @@ routed partition is in `runs/jc_subcarrier_routed.png`.
 
 ## Status
 
-Release 1.1 is signed off at both levels. Run 22 built both levels from a
-clean checkout of commit `a11a2a7` with `make signoff handoff THREADS=10
-SIGNOFF_FLAGS=--record`. The partition's whole sign-off run ended in SIGNOFF
-PASS. The top's first one failed only on three rows of `signoff/pending` left
-from run 21, whose misses no longer occurred ("nothing fails under the
+Release 1.1 is run 22. Both levels end their whole sign-off runs in
+SIGNOFF PASS, but the design is not signed off, because one of the
+project's own checks fails on the same build (below); it stands in
+`signoff/pending` under the key `flat_timing`. Run 22 built both levels
+from a clean checkout of commit `a11a2a7` with `make signoff handoff
+THREADS=10 SIGNOFF_FLAGS=--record`. The partition's whole sign-off run
+passed. The top's first one failed only on three rows of `signoff/pending`
+left from run 21, whose misses no longer occurred ("nothing fails under the
 pending row"); commit `0700485` emptied the list and changed nothing else,
-and the top's whole sign-off run on the same build then ended in SIGNOFF
-PASS. Both are recorded in `runs/signoff.csv`, and `signoff run --release`
-passed at the partition on the same build (the top's is given in the run
+and the top's whole sign-off run on the same build then passed. Both runs
+are recorded in `runs/signoff.csv`. `signoff run --release` was run at each
+level on the same build although the row below is open (results in the run
 record "Release run 22"). The table below gives run 22's figures.
 
-One of the project's own checks fails in release 1.1. Flat timing of both
-levels passes at SS and FF in both modes, but its check of the partition's
-port budgets finds that the top's lane registers need the lane words held
-68.6 to 69.7 ps after the partition's mean clock arrival at SS, while the
-partition's minimum output delay covers 65 ps (45.8 to 47.1 ps at FF). The
-partition's own hold check at SS is therefore up to 4.7 ps optimistic at the
-lane outputs, which its +36.5 ps of hold at SS covers; flat hold passes with
-+36.5 ps at SS and +9.8 ps at FF. Widening the minimum output delay needs
-the partition to be built again and is not done in this release. Every other
-own check and every hand-off check passed on run 22's build, including the
-partition's Liberty views at the lane pins, which failed in release 1.0.
+The failing check is the port budget part of the own flat timing. Flat
+timing of both levels passes at SS and FF in both modes, but the top's lane
+registers need the lane words held 68.6 to 69.7 ps after the partition's
+mean clock arrival at SS, while the partition's minimum output delay covers
+65 ps (45.8 to 47.1 ps at FF). The partition's own hold check at SS is
+therefore up to 4.7 ps optimistic at the lane outputs, where its hold slack
+at SS is at least +119.9 ps; flat hold passes with +36.5 ps at SS and
++9.8 ps at FF. Widening the minimum output delay needs both levels to be
+built again and is not done in this release. Every other own check and
+every hand-off check passed on run 22's build, including the partition's
+Liberty views at the lane pins, which failed in release 1.0. After the make
+stopped at the flat timing report, the remaining own checks and `make
+handoff` were run one by one on the same build.
 
 Run 22 differs from release 1.0 (run 15, commit `dc1a640`) in two ways: the
 partition's tree stage fixes each lane output buffer and the cells behind it
