@@ -78,9 +78,9 @@ Verdicts
    * - Whole sign-off run, ``--record``
      - SIGNOFF PASS, 27 checks passed
      - SIGNOFF PASS, 29 checks passed (after the pending list was emptied)
-   * - ``signoff run --release``
-     - SIGNOFF PASS, 28 checks passed
-     - see below
+   * - ``signoff run --release`` (same build, pending list empty)
+     - SIGNOFF PASS, 28 checks passed, record matched (18 items)
+     - SIGNOFF PASS, 30 checks passed, record matched (19 items)
    * - Setup, SS
      - +78.8 ps at ``lane_data[18]``
      - +32.4 ps

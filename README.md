@@ -29,9 +29,9 @@ passed. The top's first one failed only on three rows of `signoff/pending`
 left from run 21, whose misses no longer occurred ("nothing fails under the
 pending row"); commit `0700485` emptied the list and changed nothing else,
 and the top's whole sign-off run on the same build then passed. Both runs
-are recorded in `runs/signoff.csv`. `signoff run --release` was run at each
-level on the same build although the row below is open (results in the run
-record "Release run 22"). The table below gives run 22's figures.
+are recorded in `runs/signoff.csv`. `signoff run --release` passed at each level
+on the same build (30 checks at the top, 28 at the partition), run although
+the row below is open, which signoff does not judge. The table below gives run 22's figures.
 
 The failing check is the port budget part of the own flat timing. Flat
 timing of both levels passes at SS and FF in both modes, but the top's lane
