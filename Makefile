@@ -27,7 +27,7 @@ TOP_CONFIG := flow/jc_top/config.mk
 	synth-part place-part gpl-part views-part views-part-early floorplan-check early-part \
 	scan-part scan-top scan-case synth-top place-top early-top clean \
 	flat-timing clock-report floorplan-figures own-inputs own-cases own-checks gds-case pictures signoff handoff \
-	flat-timing-case clock-report-case floorplan-figures-case scan-part-final divider-paths
+	flat-timing-case clock-report-case floorplan-figures-case scan-part-final divider-paths release
 
 # the test command
 ci: lock model-test vectors xcheck bench mutants gpl-part floorplan-check scan-part scan-case early-part views-part-early synth-top early-top gds-case
@@ -231,6 +231,15 @@ signoff:
 	  exit $$status
 
 include flow/handoff.mk
+
+# A release: both levels built and signed off with their records written, every own check and the
+# hand-off, then the release bars at both levels on the same build. Nothing may stand in
+# signoff/pending.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory handoff
+	signoff run signoff/jc_subcarrier.toml --release --out $(BUILD)/signoff/part_release -j $(THREADS)
+	signoff run signoff/jc_top.toml --release --out $(BUILD)/signoff/top_release -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)/vectors $(BUILD)/signoff $(BUILD)/flow

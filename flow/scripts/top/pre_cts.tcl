@@ -242,6 +242,83 @@ foreach partition $partitions {
   utl::info FLW 1005 "[$partition getName]/clk_d2_out: $count sinks on $lane_leaves buffers, [llength $buffers] buffers removed"
 }
 
+# divider phase fanout
+# The top's first div_sync stage sets the phase of every partition's divider. Placement put its
+# inverter 83 um from the flop, beside the top's own second stage, and one BUFx2 there drove all
+# four partition pins at 200 ps of slew: u_sc3 saw the phase 354 ps after its mean register clock
+# at SS, over its 350 ps input budget (run record "Divider clock path", section "Divider phase
+# input"). The inverter now sits at the flop, a strong buffer beside it drives the top's own loads
+# and the channel west of the partitions, and a second one in the channel, level with the
+# column's middle, drives the four pins.
+set sync_buffer [$db findMaster $::env(TOP_SYNC_BUFFER)]
+set sync_pins [lmap partition $partitions { $partition findITerm div_sync }]
+set sync_inverter [driver_behind [[lindex $sync_pins 0] getNet] {^BUF}]
+if { $sync_inverter == "NULL" } {
+  utl::error FLW 1006 "no driver found behind [[lindex $partitions 0] getName]/div_sync"
+}
+set sync_net [[$sync_inverter findITerm Y] getNet]
+# buffers that placement left between the first stage and the pins go once they have no loads
+set sync_buffers {}
+foreach iterm $sync_pins {
+  set net [$iterm getNet]
+  while { $net != $sync_net } {
+    set driver [lindex [lmap pin [$net getITerms] { expr { [$pin isOutputSignal] ? [$pin getInst] : [continue] } }] 0]
+    if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      utl::error FLW 1006 "[[$iterm getInst] getName]/div_sync is not driven from [$sync_net getName] through buffers"
+    }
+    if { $driver ni $sync_buffers } {
+      lappend sync_buffers $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  $iterm disconnect
+}
+set removed 0
+set pending 1
+while { $pending } {
+  set pending 0
+  foreach inst $sync_buffers {
+    set output_net [[$inst findITerm Y] getNet]
+    if { [llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      set sync_buffers [lsearch -all -inline -not -exact $sync_buffers $inst]
+      incr removed
+      set pending 1
+      break
+    }
+  }
+}
+set sync_flop [driver_behind [[$sync_inverter findITerm A] getNet] {^BUF}]
+if { ![string match INV* [[$sync_inverter getMaster] getName]] || $sync_flop == "NULL"
+     || ![[$sync_flop getMaster] isSequential] } {
+  utl::error FLW 1007 "expected the first div_sync stage's flop and its inverter ahead of the partition pins"
+}
+lassign [$sync_flop getLocation] x y
+$sync_inverter setLocation $x $y
+set drive [odb::dbInst_create $block $sync_buffer div_sync_drive]
+$drive setLocation $x $y
+$drive setPlacementStatus PLACED
+set channel_net [odb::dbNet_create $block div_sync_channel]
+foreach iterm [$sync_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    $iterm disconnect
+    $iterm connect $channel_net
+  }
+}
+[$drive findITerm A] connect $sync_net
+[$drive findITerm Y] connect $channel_net
+set fanout [odb::dbInst_create $block $sync_buffer div_sync_fanout]
+$fanout setLocation [expr { $trunk_x - [um 2] }] $middle_y
+$fanout setPlacementStatus PLACED
+[$fanout findITerm A] connect $channel_net
+set partition_net [odb::dbNet_create $block div_sync_partitions]
+[$fanout findITerm Y] connect $partition_net
+foreach iterm $sync_pins {
+  $iterm connect $partition_net
+}
+utl::info FLW 1008 "div_sync: [$sync_flop getName] -> [$sync_inverter getName] -> div_sync_drive -> div_sync_fanout -> 4 partitions, $removed buffers removed"
+
 # nets for the tree builder
 # With an explicit list it leaves the trunk alone. Every gated net is listed, or it gets no tree.
 set tree_nets [list clk_registers]
