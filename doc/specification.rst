@@ -690,6 +690,14 @@ top's second stage ``sync_2`` and the partitions' ``div_sync`` ports, where
 each partition registers it in its own ``sync_2``. Every divider therefore sees
 the pulse in the same cycle. The dividers have no reset.
 
+The pulse crosses the whole partition column within one core cycle, so the top
+places its path by script and not by the placer. ``sync_1``'s output inverter
+stands at the flop, a BUFx12f beside it drives ``sync_2`` and the channel west
+of the partitions, and a second BUFx12f in that channel, level with the middle
+of the column, drives the four ``div_sync`` ports. Left to the placer, one
+BUFx2 drove all four ports at 200 ps slew and ``u_sc3`` missed its 350 ps
+input budget by 4 ps in run 24 (run record "Divider clock path").
+
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40

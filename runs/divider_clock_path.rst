@@ -154,3 +154,134 @@ run by hand on the same build afterwards, and every LEF, Liberty and resolved
 SDC check passed with their bad cases. ``signoff run --release`` was not run.
 ``make pictures`` drew the routed, placement and congestion pictures in
 ``runs/`` from this build.
+
+Divider phase input
+-------------------
+
+Run 24's miss is the top's ``div_sync`` path. ``make divider-paths`` now also
+reports the latest ``div_sync`` path into each partition; on run 24's
+sign-off layouts and parasitics (flat, SS) it runs, for ``u_sc3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 24, SS
+   * - Top register clock at ``u_divider.sync_1``
+     - 455.5 ps
+   * - ``sync_1`` clock to QN (14.2 fF, 144.6 ps slew)
+     - 123.9 ps
+   * - Wire and INVx3
+     - 53.6 ps
+   * - One BUFx2 (``place2118``) for all four ports (30.3 fF, 201.3 ps slew)
+     - 85.9 ps
+   * - Wire to the ``u_sc3/div_sync`` port
+     - 50.7 ps
+   * - Arrival at the port
+     - 769.6 ps
+   * - ``u_sc3``'s mean register clock
+     - 415.6 ps
+   * - Against the 350 ps input budget
+     - 354.0 ps
+
+In the routed top, ``sync_1`` sits beside the ``div_sync`` pin at
+(1.5, 14.3) um, while the placer put its inverter at (4.4, 97.5) um and the
+BUFx2 at (13.5, 97.7) um, beside the top's ``sync_2`` at (14.0, 98.3) um. The
+four ports lie on the partitions' west edge at x = 67.4 um, from y = 4.6 to
+100.9 um. So the flop drove an 83 um wire, and the weakest buffer of the
+allowed list drove the whole column. The other inputs of ``u_sc3`` stay below
+296 ps (``est_strobe`` 295.6 ps, ``sample_valid`` 266.8 ps). Run 22 placed the
+same path 20 ps faster, but its database was not kept, so the difference
+between the two placements was not traced.
+
+Fix. ``flow/scripts/top/pre_cts.tcl`` now places the path before the tree is
+built. It removes the buffers that placement left between the inverter and the
+four ports, moves the inverter to the flop, and adds two BUFx12f
+(``TOP_SYNC_BUFFER``). ``div_sync_drive`` beside the flop drives ``sync_2`` and
+the channel west of the partitions. ``div_sync_fanout`` in that channel, level
+with the middle of the column, drives the four ports. The flow fails with an
+error if the path does not run from a flop through one inverter and buffers to
+the ports.
+
+Trial. Run 24's placed top was taken through the tree step again with the new
+script (tree step only, placement parasitics, SS, partition view at SS). The
+port arrivals went from 805.4 to 836.3 ps to 693.6 to 705.0 ps, and
+``u_sc3``'s from 836.3 to 705.0 ps. The BUFx2's 78.1 ps at 214.5 ps slew gave
+way to 24.3 ps and 86.8 ps for the two BUFx12f, the second of which includes
+its 100 um input wire.
+
+Release run 25
+--------------
+
+A clean checkout of ``3e6cb39`` was built with ``make release THREADS=14``
+from 13:07:36 to 14:35:22 UTC. The target runs both sign-off runs with
+``--record``, every own check and the hand-off, then ``signoff run --release``
+at both levels on the same build. The partition's inputs are those of run 24,
+and its flow gave the same database and the same figures. At SS the top's
+``div_sync`` path now runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 24, SS
+     - Run 25, SS
+   * - Top register clock at ``u_divider.sync_1``
+     - 455.5 ps
+     - 455.9 ps
+   * - ``sync_1`` clock to QN
+     - 123.9 ps
+     - 73.9 ps
+   * - Inverter, with its input wire
+     - 53.6 ps
+     - 21.9 ps
+   * - Buffers, with their wires, to the ``u_sc3`` port
+     - 136.6 ps
+     - 126.1 ps (two BUFx12f)
+   * - Rising arrival at the ``u_sc3`` port
+     - 769.6 ps
+     - 677.8 ps
+   * - ``div_sync`` after the mean register clock, ``u_sc0`` to ``u_sc3``
+       (budget 350 ps)
+     - 323.4 to 354.0 ps
+     - 267.7 ps at most (``u_sc3``)
+
+The second BUFx12f's 88.1 ps includes its 100 um input wire from the flop's
+corner. The latest partition input at SS is now ``est_strobe`` of ``u_sc3``
+at 294.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 25
+   * - Sign-off, partition (whole run, then ``--release``)
+     - SIGNOFF PASS, 27 checks; SIGNOFF PASS, 28 checks
+   * - Sign-off, top (whole run, then ``--release``)
+     - SIGNOFF PASS, 29 checks; SIGNOFF PASS, 30 checks
+   * - Setup and hold, partition
+     - +24.4 ps (TT) and +8.5 ps (FF)
+   * - Setup and hold, top
+     - +35.5 ps (SS) and +17.0 ps (shift, TT)
+   * - Flat setup and hold
+     - +38.7 ps and +8.5 ps
+   * - Partition inputs, latest at SS and earliest at FF
+     - 294.5 ps (budget 350) and -10.4 ps (minimum -35)
+   * - Lane hold need, SS and FF
+     - 33.4 to 37.0 ps and 27.3 to 30.3 ps (budget 65)
+   * - Divider mean pair skew, SS and FF
+     - +7.2 to +7.8 ps and +10.1 to +10.9 ps
+   * - Worst ``clk_core`` to ``clk_d2`` pair, SS and FF
+     - 25.1 and 17.7 ps
+   * - Static IR drop, top
+     - 1.30% VDD, 1.25% VSS
+   * - Power, workload at TT
+     - top 90.96 mW (estimate), partition 12.41 mW
+
+The clock report, floorplan figures, four-state check, scan shift on all 4
+and 20 chains, every bad case and every hand-off check passed.
+
+The partition's setup figure of +24.4 ps, down from +78.8 ps in run 22, is the
+late bound of the ``clk_d2_out`` window (950 ps maximum output delay) at TT
+and FF. Its worst register path is ``lane_data[19]`` at +78.4 ps at SS, as in
+run 22.

@@ -302,3 +302,23 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      -
      - Divider clock path, "Release run 24"
+   * - 24t
+     - jc_top, run 24's placement through the tree step again with the ``div_sync`` fanout placed by script
+     - tree, placement parasitics
+     - -
+     - -
+     - -
+     -
+     -
+     -
+     - Divider clock path, "Divider phase input"
+   * - 25
+     - both, release 1.2 from a clean checkout of ``3e6cb39`` by ``make release``
+     - whole sign-off and ``--release``
+     - partition +24.4, top +35.5
+     - 0
+     - partition +8.5, top +17.0
+     -
+     - 0
+     -
+     - Divider clock path, "Release run 25"

@@ -295,7 +295,7 @@ def divider_paths(arguments):
     script = os.path.join(SCRIPTS, "divider_path.tcl")
     results = sessions(arguments, script, ("flat",), ("func",))
     failures = sum(1 for rows in results.values() if rows is None)
-    report = ["clk_d2 paths of jc_top, flat, func mode: the worst lane word hold path of each partition"] \
+    report = ["clk_d2 paths of jc_top, flat, func mode: the worst lane word hold path and the latest div_sync path of each partition"] \
         + describe_inputs(arguments)
     for corner in arguments.corners:
         rows = results.get(f"flat.func.{corner}")

@@ -17,59 +17,55 @@ The routed top: SRAM block and estimator in the west strip, the four
 partitions stacked on the east side, lane registers along the east edge. The
 routed pictures are `runs/*_routed.png`, the placement pictures with the units
 told apart `runs/*_placement.png` (keys in `runs/*_placement.txt`) and the
-global-route congestion `runs/*_congestion.png`, all from run 24 by `make pictures`.
+global-route congestion `runs/*_congestion.png`, all from run 25 by `make pictures`.
 
 ## Status
 
-Release 1.2 is run 24 (clean checkout of commit `609717f`, `make signoff
-handoff THREADS=14 SIGNOFF_FLAGS=--record`). It is not signed off. Both levels
-end their whole sign-off runs in SIGNOFF PASS, and the clock report, floorplan
-figures, four-state check, scan shift of every chain, every bad case and every
-hand-off check pass, but the own flat timing misses one partition input
-budget: the top's `div_sync` path reaches `u_sc3` 354.0 ps after its mean
-register clock at SS against 350 ps (333.7 ps in run 22). It stands in
-`signoff/pending` under `flat_timing`; its cause was not traced. The make
-stopped at that check, so `make handoff` was run by hand on the same build,
-and `signoff run --release` was not run.
+Release 1.2 is signed off. It is run 25, a clean checkout of commit `3e6cb39`
+built with `make release THREADS=14` (13:07 to 14:35 UTC, run record "Divider
+clock path", section "Release run 25"). Both levels end their whole sign-off
+runs and `signoff run --release` in SIGNOFF PASS, and the own flat timing,
+clock report, floorplan figures, four-state check, scan shift of every chain,
+every bad case and every hand-off check pass. `signoff/pending` is empty. RTL
+is frozen at `9060ca5`. Later commits change documents, run records and the
+`make divider-paths` report only.
 
-Release 1.2 fixes the late divided clock at the lane registers (run record
-"Divider clock path"). The top's lane clock is one stage of four BUFx24
-buffers per lane strip instead of the tree builder's tree, the partition's
-`clk_d2_out` port buffer is a BUFx12f, the `clk_d2_out` window is 40 ps before
-to 20 ps after the mean register clock, and the partition's minimum input
-delay is -35 ps. The partition divider flops' mean pair skew went from +40.7
-to +42.1 ps (SS) and +29.2 to +30.3 ps (FF) in run 22 to +7.4 to +7.9 ps and
-+10.2 to +11.1 ps in run 24, the worst crossing pair from 57.1 to 25.0 ps at
-SS, and the lane hold need from 69.7 to 37.9 ps at SS and from 47.1 to 31.2 ps
-at FF. Each own check is a make target of its own, and `make signoff` runs
-them all before it fails. RTL is frozen at `9060ca5`.
+Release 1.2 fixes two paths at the partitions' edge. The top's lane clock is
+one stage of four BUFx24 buffers per lane strip instead of the tree builder's
+tree, the partition's `clk_d2_out` port buffer is a BUFx12f, the `clk_d2_out`
+window is 40 ps before to 20 ps after the mean register clock, and the
+partition's minimum input delay is -35 ps. The partition divider flops' mean
+pair skew went from +40.7 to +42.1 ps (SS) in run 22 to +7.2 to +7.8 ps, and
+the lane hold need from 69.7 to 37.0 ps at SS. The top also places the
+`div_sync` path to the four partitions by script (an inverter at the flop and
+two BUFx12f), which took `u_sc3`'s `div_sync` input from 354.0 ps in run 24 to
+267.7 ps against its 350 ps budget. `make release` runs the sign-off with
+records, every own check, the hand-off and the release bars in one make.
 
-The table gives run 24's figures, and run 22's where a row says so.
-
-| Target | Limit | Measured (run 24 unless marked) | Source |
+| Target | Limit | Measured (run 25) | Source |
 |---|---|---|---|
 | Throughput | 16 samples per core cycle | 16 | sign-off bench, workload test |
 | Pilot pin to partition port | at most 9 clk_d4 cycles | 8.25 (33 core cycles) | specification, Latency |
 | Partition cells (estimate 24,000) | at most 72,000 | 21,135 synthesized, 20,090 without buffers and ties | sign-off size |
 | Top's own cells (estimate 14,000) | at most 42,000 | 18,910 synthesized, 17,961 without buffers and ties | sign-off size |
-| Setup at SS, extracted | 0 ps | partition +24.4 ps, top +37.3 ps | sign-off slack |
-| Hold at SS, TT and FF, extracted | 0 ps | partition +8.5 ps, top +10.8 ps (both at FF) | sign-off slack |
-| Flat timing, SS and FF, both modes | 0 ps | setup +37.3 ps, hold +8.5 ps | own flat timing |
-| Partition port budgets in flat timing | input 350 ps, input min -35 ps, output hold 65 ps | input 354.0 ps at SS (missed), input min -10.9 ps, output hold 37.9 ps | own flat timing |
-| clk_core insertion from the corner pin | 595 ps | 489.0 ps SS, 321.5 ps FF | own clock report (run 22) |
-| Divided clock insertion | 714 ps | clk_d4 446.9 ps, clk_d2 512.4 ps (SS) | own clock report (run 22) |
-| Skew per domain across the hierarchy | 100 ps | clk_core 60.9 ps, clk_d4 23.6 ps, clk_d2 8.7 ps | own clock report (run 22) |
-| Skew at ratio-crossing pairs, SS and FF | 60 ps | 25.0 ps (clk_core to clk_d2, SS) | own clock report |
-| Mean pair skew of each divider, SS and FF | 20 ps either way | +11.1 ps at most | own clock report |
-| Die area (goals) | partition 5,200 um2, top 34,250 um2 | 5,187.3 and 34,169 um2 | sign-off goals (run 22) |
-| Partition utilization | 58% | 58.3% of the core at the floorplan, 62.8% routed | floorplan figures (run 22) |
-| Channels between partitions | at most 12 um | 4.0 um | floorplan figures (run 22) |
-| SLVT share | at most 35% | partition 28.1%, top 8.5% | floorplan figures (run 22) |
-| Static IR drop | partition 1.0%, top 1.5%, sum 2.5% per rail | partition 0.38% VDD, 0.41% VSS; top 1.24% VDD, 1.26% VSS; sums 1.62% and 1.67% | sign-off ir (run 22) |
+| Setup at SS, TT and FF, extracted | 0 ps | partition +24.4 ps (TT, the `clk_d2_out` window), top +35.5 ps (SS) | sign-off slack |
+| Hold at SS, TT and FF, extracted | 0 ps | partition +8.5 ps (FF), top +17.0 ps (shift, TT) | sign-off slack |
+| Flat timing, SS and FF, both modes | 0 ps | setup +38.7 ps, hold +8.5 ps | own flat timing |
+| Partition port budgets in flat timing | input 350 ps, input min -35 ps, output hold 65 ps | input 294.5 ps (SS), input min -10.4 ps (FF), output hold 37.0 ps (SS) | own flat timing |
+| clk_core insertion from the corner pin | 595 ps | 480.3 ps SS, 313.2 ps FF | own clock report |
+| Divided clock insertion | 714 ps | clk_d4 431.0 ps, clk_d2 476.5 ps (SS) | own clock report |
+| Skew per domain across the hierarchy | 100 ps | clk_core 51.1 ps, clk_d4 24.3 ps, clk_d2 10.4 ps (SS) | own clock report |
+| Skew at ratio-crossing pairs, SS and FF | 60 ps | 45.1 ps (clk_d4 to clk_core, FF), 25.1 ps (clk_core to clk_d2, SS) | own clock report |
+| Mean pair skew of each divider, SS and FF | 20 ps either way | -13.9 to +10.9 ps | own clock report |
+| Die area (goals) | partition 5,200 um2, top 34,250 um2 | 5,187.3 and 34,169 um2 | sign-off goals |
+| Partition utilization | 58% | 58.3% of the core at the floorplan, 63.0% routed | floorplan figures |
+| Channels between partitions | at most 12 um | 4.0 um | floorplan figures |
+| SLVT share | at most 35% | partition 27.9%, top 8.5% | floorplan figures |
+| Static IR drop | partition 1.0%, top 1.5%, sum 2.5% per rail | partition 0.38% VDD, 0.41% VSS; top 1.30% VDD, 1.25% VSS; sums 1.68% and 1.65% | sign-off ir |
 | Power, workload at TT | none | top 91.0 mW (estimate), partition 12.4 mW | sign-off power |
 | DRC, LVS | none beyond a stock block's markers | none at either level | sign-off drc and lvs |
-| Coverage | 90% lines and branches | partition 99.4% and 99.6%, top 99.6% and 99.7% | sign-off coverage (run 22) |
-| Mutants | 85% of all, 70% of control | top 29 of 30 and 19 of 20, partition 30 of 30 and 20 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | partition 99.4% and 99.6%, top 99.6% and 99.7% | sign-off coverage |
+| Mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 | sign-off mutants |
 | Scan chains shift | every chain | 4 partition and 20 top chains pass | own scan shift simulation |
 | Hand-off views | each checked | every LEF, Liberty and resolved SDC check passes | make handoff |
 
@@ -100,13 +96,13 @@ PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog,
 KLayout and Python 3.11 with pytest.
 
-Other targets: `make signoff` rebuilds both levels to GDS, runs the whole
+Other targets: `make release` builds and signs off a release in one make (below). `make signoff` rebuilds both levels to GDS, runs the whole
 sign-off on each and the project's own checks (flat timing, clock report,
 floorplan figures, scan shift simulation, four-state check, and each own
 check's bad case). `make own-checks` runs those checks alone (each is also a target of its own) on the outputs
 of the last sign-off runs. `SIGNOFF_FLAGS=--record` makes the sign-off runs
 write the record. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of
-both levels into `build/handoff` and checks each view. Stage targets:
+both levels into `build/handoff` and checks each view. `make release` runs `make signoff` with the records written, then `make handoff`, then `signoff run --release` at both levels into `build/signoff/part_release` and `top_release`. Stage targets:
 `place-part`, `cts-part`, `grt-part`, `route-part`, `eco-part` (timing repair
 on the routed database), `final-part`, `views-part` (LEF and Liberty at each
 corner, each written in its own session), and `place-top` to `final-top` in
