@@ -28,9 +28,14 @@ with the runs.
      - serious
      - The divider drives only ``clk_d2_out``. The lane registers are at the
        top's east edge on ``clk_d2``, and the partition's words leave on
-       ``clk_core``.
+       ``clk_core``. Since release 1.2 the top drives each lane strip from
+       ``clk_d2_out`` through four BUFx24 buffers in parallel instead of a
+       built tree, and the partition holds ``clk_d2_out`` to a window around
+       its mean register clock. In run 25 the worst word-to-lane pair is
+       25.1 ps at SS and 17.7 ps at FF.
      - Partition and top sign-off timing runs. Clock skew and insertion report
-       at every word-to-lane pair, SS and FF.
+       at every word-to-lane pair, SS and FF, with each divider's mean pair
+       skew within 20 ps.
    * - DR-02
      - Neither the stages from ``div_sync`` to the dividers nor the parity of
        ``clk_d2`` were fixed. One core cycle of difference from the equalizer's
@@ -120,7 +125,8 @@ with the runs.
      - No loop (DR-01). Views are written one corner to a session from
        constraints with only ``clk_core`` and no driving cell, and no clock
        latency is set anywhere.
-     - Flat timing script, against the views at SS and FF
+     - Flat timing script, against the views at SS and FF. Hand-off Liberty
+       checks against the routed netlists (run 25, within 0.2 ps)
    * - DR-13
      - The size ceiling could be read as the estimate or as the locked setting.
      - minor
@@ -172,16 +178,19 @@ with the runs.
        clock latency of about 300 ps inside the partition, so paths that pass
        at both levels could fail flat.
      - serious
-     - None needed for setup. The port budgets count from the mean clock
-       arrival at the registers and therefore include the latency, and the flat
-       timing run put every partition input within 320 to 330 ps of its 350 ps
-       at SS. The same run found the minimum port delays of 0 too loose on the
-       hold side, with a flat hold miss of 2.7 ps at a lane register at FF.
-       Since run 9 the minimum delays are -20 ps on the inputs and -65 ps on
-       the outputs, and the flat timing of run 11's top with run 9's
-       partitions passed at SS and FF in both modes, with +30.6 ps of setup
-       and +10.3 ps of hold. Release 1.2 takes -35 ps on the inputs, derived
-       in the specification's clock plan.
+     - None needed in the budgets. They count from the mean clock arrival at
+       the registers and therefore include the latency. The first flat timing
+       run found the minimum port delays of 0 too loose on the hold side, with
+       a flat hold miss of 2.7 ps at a lane register at FF, so the minimum
+       delays became -20 ps on the inputs and -65 ps on the outputs from
+       run 9. Release 1.2 takes -35 ps on the inputs, derived in the
+       specification's clock plan. Run 24 missed the 350 ps input budget at
+       ``u_sc3/div_sync`` (354.0 ps at SS), and the top now places that path
+       by script. In run 25 the partition inputs arrive 275.7 to 294.5 ps
+       after the mean register clock at SS (``div_sync`` 255.8 to 267.7 ps)
+       and no earlier than -10.4 ps at FF, the lane hold need is at most
+       37.0 ps, and flat timing passes at SS and FF in both modes with
+       +38.7 ps of setup and +8.5 ps of hold.
      - Partition and top sign-off timing runs, flat timing script
 
 Surviving mutants

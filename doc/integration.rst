@@ -9,14 +9,12 @@ chip must provide, what it receives and what the hand-off views contain. The
 port timing at cycle level and the register map are those of the interface
 document.
 
-The notes describe release 1.1, which run 22 of the table of runs built from a
-clean checkout of commit ``a11a2a7``. Both levels passed their whole sign-off
-runs in run 22. The top's run passed on the same build after commit
-``0700485``, which emptied the list of pending misses and changed no flow
-input. One of the project's own checks fails in this release, the partition's
-port budget for lane hold at SS (see Port budgets), so the design is not
-signed off. Each figure below names
-the run that gave it.
+The notes describe release 1.2, which run 25 built with ``make release`` from
+a clean clone of commit ``3e6cb39``. Both levels passed
+their whole sign-off runs in run 25, and ``signoff run --release`` passed at
+both levels on the same build. The project's flat timing, its clock report and
+every hand-off check passed as well, and the make ended without an error. Each
+figure below names the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -25,19 +23,22 @@ the run that gave it.
    * - Sign-off
      - Setup, SS
      - Hold, FF
-   * - ``jc_top`` (run 22)
-     - +32.4 ps
-     - +12.4 ps (estimate)
-   * - ``jc_subcarrier`` (run 22)
-     - +78.8 ps
-     - +8.7 ps
+   * - ``jc_top`` (run 25)
+     - +35.5 ps
+     - +18.2 ps
+   * - ``jc_subcarrier`` (run 25)
+     - +26.1 ps
+     - +8.5 ps
 
 The top's worst setup path runs from the ``div_sync`` input to
-``u_divider.sync_1``. Its worst hold path ends on the write data of
-``u_sram0`` (``wdata_in[17]``) and on the SRAM's typical-only model, so that
-slack is an estimate. The project's flat timing of run 22, which times both
-routed levels together, gives +29.4 ps of setup at SS and +9.8 ps of hold at
-FF.
+``u_divider.sync_1``. Its worst hold path at FF runs between two of its own
+registers (``u_handoff.est_phase[0]`` to
+``u_delay_line.partition_data[103]``). The worst hold path that ends on an
+SRAM (``u_sram1``, +19.8 ps) rests on the SRAM's typical-only model, so that
+slack is an estimate. The partition's worst setup path at SS is its
+``clk_d2_out`` window (see Clocks). The project's flat timing of run 25, which
+times both routed levels together, gives +38.7 ps of setup at SS and +8.5 ps
+of hold at FF.
 
 Pins
 ----
@@ -49,8 +50,8 @@ partitions with lane 0 at the north, and the ring pins on the north edge above
 the west strip. The partition has its inputs and its scan outputs on the west
 edge and drives its lane word and ``clk_d2_out`` on the east edge, all on M4.
 
-The tables are written by ``make pin-maps`` from the routed databases. Those
-below come from the routed databases of both levels of run 22.
+The tables are written by ``make pin-maps`` from the routed databases. Written
+again from run 25's databases, they came out unchanged.
 
 .. include:: pins_jc_top.rst
 
@@ -77,10 +78,17 @@ Clocks
      - The chip control clock, asynchronous to ``clk_core``. Replaced inside
        the block by ``clk_core`` in ``shift`` mode.
 
+The pin places are those of run 25's hand-off LEF.
+
 The block makes ``clk_d4`` and ``clk_d2`` itself and drives no clock out.
 Inside, each partition receives ``clk_core`` on its west pin and returns its
-own ``clk_d2`` on ``clk_d2_out``, which clocks the top's lane registers of
-that partition.
+own ``clk_d2`` on ``clk_d2_out`` through a BUFx12f port buffer. The top drives
+the lane registers of that partition from this net through four BUFx24
+buffers in parallel, each beside a quarter of the lane strip's registers, and
+builds no tree behind them. The partition's constraints load ``clk_d2_out``
+with 15 fF for these buffers and their wire, and hold it between 40 ps before
+and 20 ps after the partition's mean register clock (output delays of 950 ps
+and 50 ps).
 
 Every port budget counts from the mean clock arrival at the block's own
 registers of that clock, not from the pin. The chip's launching and capturing
@@ -90,69 +98,96 @@ registers must therefore be timed against these arrivals:
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Mean arrival at the top's registers (run 22, sign-off)
+   * - Mean arrival at the top's registers (run 25, sign-off)
      - SS
      - TT
      - FF
    * - ``clk_core``, ``func``
-     - 415.0 ps
-     - 320.6 ps
-     - 265.8 ps
+     - 419.3 ps
+     - 324.2 ps
+     - 269.1 ps
    * - ``clk_core``, ``shift``
-     - 402.7 ps
-     - 307.7 ps
-     - 252.7 ps
+     - 403.9 ps
+     - 308.6 ps
+     - 253.6 ps
    * - ``clk_d4``
-     - 404.0 ps
-     - 304.3 ps
-     - 247.0 ps
+     - 392.1 ps
+     - 295.9 ps
+     - 241.0 ps
    * - ``clk_d2`` (lane registers)
-     - 467.5 ps
-     - 365.7 ps
-     - 309.8 ps
+     - 432.3 ps
+     - 339.1 ps
+     - 288.8 ps
    * - ``clk_ring``
-     - 242.5 ps
-     - 173.9 ps
-     - 136.0 ps
+     - 247.5 ps
+     - 178.1 ps
+     - 140.0 ps
 
 The insertion across the hierarchy, from the corner pin to every register of
 the top and of the four partitions, is that of the flat clock report of
-run 22:
+run 25:
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Flat insertion (run 22)
+   * - Flat insertion (run 25)
      - SS
      - FF
      - Limit
    * - ``clk_core``, latest register or SRAM clock pin
-     - 489.0 ps
-     - 321.5 ps
+     - 480.3 ps
+     - 313.2 ps
      - 595 ps
    * - ``clk_core``, register arrivals from earliest to latest
-     - 394.4 to 455.3 ps
-     - 242.6 to 298.9 ps
+     - 397.2 to 448.2 ps
+     - 245.0 to 291.6 ps
      - 100 ps apart
    * - ``clk_d4``, latest register
-     - 446.9 ps
-     - 278.2 ps
+     - 431.0 ps
+     - 268.8 ps
      - 714 ps
    * - ``clk_d2``, latest lane register
-     - 512.4 ps
-     - 340.3 ps
+     - 476.5 ps
+     - 320.0 ps
      - 714 ps
    * - ``clk_ring``, latest register, from its north pin
-     - 283.5 ps
-     - 159.2 ps
+     - 296.7 ps
+     - 172.0 ps
      -
 
 The partition expects one ``clk_core`` arrival at the four partition pins and
-adds its own tree behind the pin. In its own sign-off (run 22) the mean
-register arrival is 232.6 ps after the pin at SS and 146.7 ps at FF. Its timing
-views of run 22 carry clock tree paths from 78.9 to 231.4 ps at SS and from
-62.8 to 158.3 ps at FF.
+adds its own tree behind the pin. In its own sign-off (run 25) the mean
+register arrival is 233.0 ps after the pin at SS and 146.9 ps at FF. Its timing
+views of run 25 carry clock tree paths from 79.1 to 231.9 ps at SS and from
+62.9 to 157.9 ps at FF.
+
+Each divider flop is clocked from an early tap of the ``clk_core`` tree, so
+that the divided clock reaches its registers when ``clk_core`` reaches the
+registers it crosses with. The flat clock report of run 25 gives each flop's
+offset from the mean ``clk_core`` arrival at the registers of its level, and
+the mean skew of its crossing pairs, which must stay within 20 ps either way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Divider flop (run 25)
+     - Offset, SS and FF
+     - Mean pair skew, SS and FF
+     - Worst pair, SS and FF
+   * - ``u_divider.d4_q`` (top, ``clk_d4``)
+     - -229.8 and -153.1 ps
+     - -13.9 and -12.5 ps
+     - 44.2 and 45.1 ps
+   * - ``u_scN/u_divider/d2_q`` (``clk_d2``)
+     - -113.3 to -113.4 and -68.3 to -68.5 ps
+     - +7.2 to +7.8 and +10.1 to +10.9 ps
+     - 25.1 and 17.7 ps
+
+The worst pair of ``clk_d4`` is on its crossing to ``clk_core`` (26.2 and
+23.7 ps the other way). Every ratio-crossing pair is within the 60 ps limit at
+both corners.
 
 Equalizer phase
 ---------------
@@ -253,19 +288,53 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
 
 The lane words are launched on ``clk_core`` inside the partitions and leave
 the top from its ``clk_d2`` lane registers. The partitions' own port budgets
-are those of the specification, Clock plan.
+are those of the specification, Clock plan: inputs 350 ps and -35 ps, lane
+outputs 600 ps and -65 ps.
 
-The lane hold budget is missed in release 1.1. The project's flat
-timing compares every partition port with its budget on the flat paths. In
-run 22 the top's lane registers need the lane words held 68.6 to 69.7 ps after
-the partition's mean clock arrival at SS (``u_sc0`` to ``u_sc3``), while the
-partition's minimum output delay of -65 ps covers only 65 ps. At FF they need
-45.8 to 47.1 ps, within the budget. The partition's own hold check at SS is
-therefore up to 4.7 ps optimistic at the lane outputs. In its sign-off of
-run 22 the worst hold slack at any output at SS is +110.4 ps, and the flat
-hold with both routed netlists passes with +36.5 ps at SS and +9.8 ps at FF.
-A wider minimum output delay in the partition's constraints would remove the
-miss, but it needs both levels to be built again and is not in this release.
+The project's flat timing compares every partition port with its budget on
+the flat paths, counting from the partition's mean register clock. In run 25
+every port is within its budget at both corners (``u_sc0`` to ``u_sc3``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Flat timing, ``func`` (run 25)
+     - SS
+     - FF
+     - Budget
+   * - Latest input
+     - 275.7 to 294.5 ps
+     - 163.5 to 174.5 ps
+     - at most 350 ps
+   * - Latest ``div_sync`` input
+     - 255.8 to 267.7 ps
+     - 163.5 to 174.5 ps
+     - at most 350 ps
+   * - Earliest input
+     - 27.5 to 36.3 ps
+     - -10.4 to -3.4 ps
+     - at least -35 ps
+   * - Lane hold need
+     - 33.4 to 37.0 ps
+     - 27.3 to 30.3 ps
+     - at most 65 ps
+
+The lane hold need is how long the top's lane registers need a lane word held
+after the partition's mean register clock. The latest inputs at SS are
+``sample_valid`` and ``est_strobe``. At FF the latest input of every partition
+is ``div_sync``, and its earliest arrival at SS and FF is no lower than
+93.8 ps. The flat timing report names only the worst port, so the ``div_sync``
+figures come from a flat session of their own on the same netlists,
+parasitics and constraints. ``make divider-paths`` reports its latest path
+into each partition.
+
+``div_sync`` is registered once at the top in ``u_divider.sync_1`` and reaches the four partition pins through an inverter at the flop, a
+BUFx12f (``div_sync_drive``) beside it and a BUFx12f (``div_sync_fanout``) in
+the channel west of the partitions. At SS in run 25 the flop's clock arrives
+at 455.9 ps, and the path to ``u_sc3`` takes 73.9 ps from clock to output,
+21.9 ps in the inverter, 22.2 ps in ``div_sync_drive`` and 88.1 ps in
+``div_sync_fanout`` with its channel wire.
 
 Scan
 ----
@@ -306,7 +375,7 @@ has only an inverted output, so some chains invert.
      - 516
      - three lockup latches between the lanes
 
-The lengths are those of the scan shift simulation on the routed top of run 22
+The lengths are those of the scan shift simulation on the routed top of run 25
 with its routed partitions, which shifted every chain and passed. The top's
 14 reset synchronizer flops have an asynchronous reset and are on no chain.
 
@@ -388,26 +457,27 @@ and the partition's abstract, so the top's power and IR figures are estimates.
      - Share
      - VDD
      - VSS
-   * - Top (run 22, estimate)
+   * - Top (run 25, estimate)
      - 1.5%
-     - 1.24%
-     - 1.26%
-   * - Partition (run 22)
+     - 1.30%
+     - 1.25%
+   * - Partition (run 25)
      - 1.0%
      - 0.38%
-     - 0.41%
+     - 0.40%
    * - Sum (estimate)
      - 2.5%
-     - 1.62%
-     - 1.67%
+     - 1.68%
+     - 1.65%
 
-The top's worst drops in run 22 are 8.71 mV on VDD at ``clock_u_sram2`` and
-8.80 mV on VSS at ``u_sram0``. Under the sustained workload the sign-off power
-check of run 22 gives 91.22 mW at TT (estimate). Of this, 83.68 mW is counted
-in the macros and 7.54 mW in the top's own cells. In the macros each of the
-four partitions counts with the 12.37 mW of the partition's own sign-off in
-run 22, and the four SRAMs count with 34.18 mW, which is 22.18 mW of Liberty
-power and the 3 mW added for each SRAM.
+The top's worst drops in run 25 are 9.10 mV on VDD, at a filler cell at
+(30.8, 61.8) um, and 8.74 mV on VSS at ``u_sram0``. Under the sustained
+workload the sign-off power check of run 25 gives 90.96 mW at TT (estimate).
+Of this, 83.82 mW is counted in the macros and 7.14 mW in the top's own cells.
+In the macros each of the four partitions counts with the 12.41 mW of the
+partition's own sign-off in run 25, and the four SRAMs count with the
+remaining 34.17 mW, which is 22.17 mW of Liberty power and the 3 mW added for
+each SRAM.
 
 Hand-off views
 --------------
@@ -416,12 +486,11 @@ Hand-off views
 writes the top's LEF and Liberty and the resolved constraints of both levels,
 checks every view with one report each under ``checks``, and writes a manifest
 (``manifest.csv``) with the source, run, commit and checksum of each file. The
-manifest is written even when a check fails. The manifest of run 22 lists
-39 files, and its commit column reads ``0700485 with uncommitted changes``
-for every one of them. The clone was at that commit when the hand-off ran,
-and the run had rewritten its sign-off record and layout pictures under
-``runs/``. The layouts were built at ``a11a2a7``, which differs from
-``0700485`` in no flow input or constraint.
+manifest is written even when a check fails. The manifest of run 25 lists
+39 files, and its commit column reads ``3e6cb39 with uncommitted changes``
+for every one of them. The only change in the clone is the sign-off record
+(``runs/signoff.csv``) that the sign-off runs with ``--record`` had written, so
+the layouts and views are those of ``3e6cb39``.
 
 .. list-table::
    :header-rows: 1
@@ -480,12 +549,12 @@ slack at every port must agree with the original constraints within 0.1 ps.
 ``tests/run_resolved_sdc_case.sh`` shows the check failing on a changed input
 delay and on a file that sources the sign-off SDC procedures.
 
-In the hand-off of run 22 every check passes: both LEF checks, the five
+In the hand-off of run 25 every check passes: both LEF checks, the five
 Liberty checks (the partition at SS, FF and TT, the top at SS and FF) and the
 four resolved constraint checks. The largest difference between a view and
-its routed netlist is 0.031 ps on the partition, at the clock-to-output of
-``clk_d2_out``, and 0.124 ps on the top, at the clock-to-output of
-``scan_out[4]``. Setup, hold and clock tree paths agree to within 0.001 ps.
+its routed netlist is 0.030 ps on the partition, at the clock-to-output of
+``clk_d2_out``, and 0.152 ps on the top, at the clock-to-output of
+``scan_out[7]``. Setup, hold and clock tree paths agree to within 0.001 ps.
 The partition's lane clock-to-output, which the views of release 1.0 gave up
 to 10.5 ps early at SS, now agrees with the routed netlist. The partition's
 tree stage fixes each port buffer at the free site nearest its pin, and each
@@ -504,10 +573,10 @@ constraints with each of these references written out as a
 propagated. The register is chosen at SS, while sign-off chooses one at every
 corner, so at FF the resolved file refers the port delays to the register that
 is nearest the mean at SS. How far this moves the port slacks at FF was not
-measured in run 22. The pin names are those of the routed netlist, and the
+measured in run 25. The pin names are those of the routed netlist, and the
 files must be written again after any change to it.
 
-On the routed netlists of run 22 all four resolved files pass their check,
+On the routed netlists of run 25 all four resolved files pass their check,
 with every port slack unchanged to 0.0001 ps.
 
 Left out of the views
@@ -519,8 +588,8 @@ Left out of the views
 * The ``clk_ring`` ports (``ring_in_*``, ``ring_out_*``, ``rst_ring_n``),
   whose budget is 4.0 ns in the ``func`` constraints.
 * The earliest clock-to-output. Each output keeps only its latest path. On the
-  partition's views of run 22 the earliest path at ``lane_data`` is up to
-  26.6 ps (SS) and 14.6 ps (FF) earlier, so a hold check through the view is
+  partition's views of run 25 the earliest path at ``lane_data`` is up to
+  26.7 ps (SS) and 14.4 ps (FF) earlier, so a hold check through the view is
   optimistic by that much. The flat timing covers it.
 * ``shift`` mode, because the views are written for ``func`` only.
 * Recovery and removal of ``rst_core_n``, which appear as setup and hold arcs.

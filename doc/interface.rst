@@ -195,7 +195,10 @@ Partition ports
    * - ``clk_d2_out``
      - out
      - 1
-     - The partition's 500 MHz clock.
+     - The partition's ``clk_d2`` at 500 MHz, ``clk_core`` in ``shift`` mode,
+       driven by a BUFx12f. It must drive only the top's lane clock stage of
+       four BUFx24 buffers (15 fF with their wire), and it leaves within the
+       window of the specification, Clock plan.
    * - ``test_mode``, ``scan_en``
      - in
      - 1, 1
