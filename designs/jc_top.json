@@ -72,6 +72,7 @@
       "+test=core_reset",
       "+test=sample_gaps",
       "+test=pilot_gaps",
+      "+test=pilot_fade",
       "+test=phase_move",
       "+test=config_change",
       "+test=extremes",

@@ -320,6 +320,10 @@ After ``lop_limit`` invalid groups in a row the loop declares loss of pilot and
 restarts its acquisition when the pilot returns. A limit of 0 or 1 declares it
 on the first invalid group.
 
+A valid group whose level is below ``pilot_min`` is a low group. It is invalid
+in every respect above, it counts toward ``lop_limit``, and it sets STATUS
+pilot_low. A gap never sets pilot_low.
+
 Register ring
 -------------
 
@@ -376,7 +380,7 @@ Registers are 32 bits wide, and unused bits read 0.
      - STATUS
      - r
      - [0] config_valid, [1] acquiring, [2] loss_of_pilot, [3] apply_busy,
-       [15:8] restart_count
+       [4] pilot_low, [15:8] restart_count
      - 0
    * - 0x004 to 0x007
      - RATIO0 to RATIO3
@@ -407,15 +411,26 @@ Registers are 32 bits wide, and unused bits read 0.
    * - 0x00F
      - LOP_LIMIT
      - rw
-     - [7:0] invalid pilot groups in a row that declare loss of pilot
-     - 8
+     - [7:0] lop_limit, invalid pilot groups in a row that declare loss of
+       pilot. [15:8] pilot_min, the lowest pilot level of a valid group
+     - lop_limit 8, pilot_min 0
 
 The offsets 0 and 1 are loaded into the active set as 2, while OFFSETk still
 reads the value written. CONTROL restart is not cleared by the hardware, and
-each apply with it set restarts the estimator. STATUS bits [2:0] and [15:8] are
-a copy returned from the core domain, and bit [3] comes from the ring side. The
-active set takes the reset values of this table after a core reset, and keeps
-its values through a ring reset.
+each apply with it set restarts the estimator. STATUS bits [2:0], [4] and
+[15:8] are a copy returned from the core domain, and bit [3] comes from the ring
+side. The active set takes the reset values of this table after a core reset,
+and keeps its values through a ring reset.
+
+LOP_LIMIT[15:8] was reserved in release 1.2. Software written for that release
+must write it as 0, which keeps release 1.2's behaviour bit for bit, because
+with ``pilot_min`` 0 no group is ever low. The pilot level and its scale are
+those of the specification, Pilot level qualifier.
+
+STATUS pilot_low is sticky and is reset by the core reset. It is set at the
+first edge at which ``ph4`` becomes 1 after a low group, that is a valid group
+whose level is below ``pilot_min``. It is cleared by the load of the next apply,
+unless a low group is reported at the same edge, in which case it stays set.
 
 Apply and reload
 ----------------
@@ -469,8 +484,11 @@ The new active set takes effect as follows:
        same cycle, and halves already inside a partition still reach its lane.
    * - RATIOk, TIMING_SCALE
      - The next ``clk_d4`` edge, at the scaler.
-   * - LOOP_GAIN, LOP_LIMIT
+   * - LOOP_GAIN, LOP_LIMIT lop_limit
      - The next ``clk_d4`` edge, at the loop filter.
+   * - LOP_LIMIT pilot_min
+     - The next ``clk_d4`` edge, which compares the group then in the CORDIC's
+       third stage with the new value.
    * - PRESET_FREQ
      - The next restart.
    * - CONTROL restart
@@ -479,14 +497,15 @@ The new active set takes effect as follows:
 Status return
 -------------
 
-The core's status word is {restart_count, loss_of_pilot, acquiring,
-config_valid}. When the status channel is idle and the word differs from the
-last one sent, the core registers the word and raises its status request. On
-the ring side a rising edge of the synchronized status request loads the status
-copy read in STATUS and raises the status acknowledge, which falls once the
-request is seen low. The core takes its word only at edges at which ``ph4``
-becomes 1. A status change that occurs during a transfer is sent by the next
-transfer, and STATUS catches up with the core's latest word.
+The core's status word is 12 bits wide, {pilot_low, restart_count,
+loss_of_pilot, acquiring, config_valid}. When the status channel is idle and
+the word differs from the last one sent, the core registers the word and raises
+its status request. On the ring side a rising edge of the synchronized status
+request loads the status copy read in STATUS and raises the status acknowledge,
+which falls once the request is seen low. The core takes its word only at
+edges at which ``ph4`` becomes 1. A status change that occurs during a transfer
+is sent by the next transfer, and STATUS catches up with the core's latest
+word.
 
 A ring reset clears the status copy and sets a status request flag in the ring
 node, which is synchronized into the core. While the flag is seen, the core
@@ -518,7 +537,13 @@ Where requests meet
        and the loop filter the new gains, preset and loss-of-pilot limit, from
        the second ``clk_d4`` edge after the load edge. A restart request reaches
        the loop filter through the same copy, one ``clk_d4`` period after it is
-       raised. Phase words already handed off are not affected.
+       raised. The new ``pilot_min`` is compared from the first ``clk_d4`` edge
+       after the load edge. Phase words already handed off are not affected.
+   * - Low group and the load of an apply at one edge
+     - pilot_low is set, or stays set. The next load at an edge without a low
+       group clears it. An apply that lowers ``pilot_min`` below the pilot's
+       level therefore leaves the flag set, because its load meets the last
+       group compared with the old value.
    * - Apply during a handshake
      - Remembered as a pending apply and started when the protocol is idle,
        with the shadows as they are then. Several APPLY writes during one

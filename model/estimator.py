@@ -77,9 +77,20 @@ def cordic_phase(sum_i, sum_q):
     return cordic_iterations(x, y, z, 9, 13)[2]
 
 
+def cordic_stage_2_x(sum_i, sum_q):
+    x, y, z = cordic_first_stage(sum_i, sum_q)
+    return cordic_iterations(x, y, z, 5, 8)[0]
+
+
+def pilot_level(stage_2_x):
+    # bits [14:7] of the stage-2 x register
+    return ((stage_2_x & 0xFFFF) >> 7) & 0xFF
+
+
 class Cordic:
     def __init__(self):
         self.stages = [(0, 0, 0, 0)] * 3
+        self.low_group = 0
 
     @property
     def phase(self):
@@ -89,17 +100,21 @@ class Cordic:
     def valid(self):
         return self.stages[2][3]
 
-    def clock(self, sum_i, sum_q, valid, reset):
+    def clock(self, sum_i, sum_q, valid, reset, pilot_min=0):
         first, second, _ = self.stages
         if reset:
             valid = first_valid = second_valid = 0
         else:
             first_valid = first[3]
             second_valid = second[3]
+
+        # level qualifier in the third stage
+        low = second_valid and pilot_level(second[0]) < pilot_min
+        self.low_group = int(bool(low))
         self.stages = [
             cordic_first_stage(sum_i, sum_q) + (valid,),
             cordic_iterations(*first[:3], 5, 8) + (first_valid,),
-            cordic_iterations(*second[:3], 9, 13) + (second_valid,),
+            cordic_iterations(*second[:3], 9, 13) + (int(bool(second_valid and not low)),),
         ]
 
 
@@ -190,10 +205,10 @@ class Estimator:
         self.config_d4 = config
         self.restart_d4 = 0
 
-    def clock(self, decimator, restart, reset, config):
+    def clock(self, decimator, restart, reset, config, pilot_min=0):
         self.scaler.clock(self.loop.est, config)
         self.loop.clock(self.cordic.phase, self.cordic.valid, restart or reset, reset, config)
-        self.cordic.clock(self.sum_i, self.sum_q, self.sum_valid, reset)
+        self.cordic.clock(self.sum_i, self.sum_q, self.sum_valid, reset, pilot_min)
         self.sum_i = decimator.sum_i
         self.sum_q = decimator.sum_q
         self.sum_valid = 0 if reset else decimator.sum_valid

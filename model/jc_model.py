@@ -171,7 +171,8 @@ class JcTop:
             d4_reset = not self.d4_sync[1]
             estimator = self.estimator
             restart = d4_reset or estimator.restart_d4
-            estimator.clock(self.decimator, restart, d4_reset, estimator.config_d4)
+            # pilot_min is read from the active set, with no clk_d4 copy
+            estimator.clock(self.decimator, restart, d4_reset, estimator.config_d4, self.config.active.pilot_min)
             estimator.config_d4 = self.config.active
             estimator.restart_d4 = 0 if d4_reset else self.config.restart_req
             if rst_core_n:
@@ -193,7 +194,7 @@ class JcTop:
 
         # configuration and status handshakes
         loop = self.estimator.loop
-        config.clock(reset, phase_to_1, move, self.ring, loop.lop, loop.acquiring)
+        config.clock(reset, phase_to_1, move, self.ring, loop.lop, loop.acquiring, self.estimator.cordic.low_group)
 
         # sync and reset stages
         self.part_rst_n = int(not reset)
@@ -241,6 +242,9 @@ class JcTop:
             "loss_of_pilot": loop.lop,
             "config_valid": config.config_valid,
             "restart_count": config.restart_count,
+            "low_group": self.estimator.cordic.low_group,
+            "pilot_low": config.pilot_low,
+            "pilot_min": config.active.pilot_min,
             "apply_busy": self.ring.apply_busy,
             "offsets": list(config.active.offsets),
             "partition_valid": [self.delay_line.valid[k] & self.lanes_enabled for k in range(LANES)],

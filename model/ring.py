@@ -15,7 +15,7 @@ REGISTER_MASKS = (
     0x3, 0, 0, 0,
     0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF,
     0x7F, 0x7F, 0x7F, 0x7F,
-    0xF0F, 0xFFFFFF, 0xFFFF, 0xFF,
+    0xF0F, 0xFFFFFF, 0xFFFF, 0xFFFF,
 )
 
 RESET_REGISTERS = (
@@ -38,14 +38,15 @@ class ActiveConfig:
         self.ki = (registers[LOOP_GAIN] >> 8) & 0xF
         self.preset = registers[PRESET_FREQ]
         self.timing_scale = signed(registers[TIMING_SCALE], 16)
-        self.lop_limit = registers[LOP_LIMIT]
+        self.lop_limit = registers[LOP_LIMIT] & 0xFF
+        self.pilot_min = (registers[LOP_LIMIT] >> 8) & 0xFF
 
 
 RESET_CONFIG = ActiveConfig()
 
 
-def status_word(restart_count, lop, acquiring, config_valid):
-    return (restart_count << 3) | (lop << 2) | (acquiring << 1) | config_valid
+def status_word(pilot_low, restart_count, lop, acquiring, config_valid):
+    return (pilot_low << 11) | (restart_count << 3) | (lop << 2) | (acquiring << 1) | config_valid
 
 
 class RingNode:
@@ -77,7 +78,9 @@ class RingNode:
     def read(self, index):
         if index == STATUS:
             status = self.status
-            return (status & 0x7) | (self.apply_busy << 3) | ((status >> 3) << 8)
+            pilot_low = (status >> 11) & 1
+            restart_count = (status >> 3) & 0xFF
+            return (status & 0x7) | (self.apply_busy << 3) | (pilot_low << 4) | (restart_count << 8)
         return self.shadow[index] & REGISTER_MASKS[index]
 
     def clock(self, reset_n, valid, write, addr, data, core):
@@ -151,12 +154,13 @@ class CoreConfig:
         self.active = RESET_CONFIG
         self.restart_req = 0
         self.restart_count = 0
+        self.pilot_low = 0
         self.sack_sync = (0, 0)
         self.wanted_sync = (0, 0)
         self.sreq = 0
         self.sdata = 0
 
-    def clock(self, reset, phase_to_1, move, ring, lop, acquiring):
+    def clock(self, reset, phase_to_1, move, ring, lop, acquiring, low_group=0):
         req_s = self.req_sync[1]
         sack_s = self.sack_sync[1]
         wanted_s = self.wanted_sync[1]
@@ -170,6 +174,7 @@ class CoreConfig:
             self.active = RESET_CONFIG
             self.restart_req = 0
             self.restart_count = 0
+            self.pilot_low = 0
             self.sreq = 0
             self.sdata = 0
         else:
@@ -177,7 +182,7 @@ class CoreConfig:
             if self.sreq and sack_s:
                 self.sreq = 0
             elif phase_to_1 and not self.sreq and not sack_s:
-                word = status_word(self.restart_count, lop, acquiring, self.config_valid)
+                word = status_word(self.pilot_low, self.restart_count, lop, acquiring, self.config_valid)
                 if word != self.sdata or wanted_s:
                     self.sdata = word
                     self.sreq = 1
@@ -189,6 +194,12 @@ class CoreConfig:
                 self.restart_req = int(bool(restart))
                 if restart:
                     self.restart_count = (self.restart_count + 1) & 0xFF
+
+            # sticky low pilot flag, where a low group wins over the load's clear
+            if phase_to_1 and low_group:
+                self.pilot_low = 1
+            elif load:
+                self.pilot_low = 0
 
             # configuration load
             if load:

@@ -16,6 +16,7 @@ module jc_config_core (
   input  logic [23:0]      held_preset_freq,
   input  logic [15:0]      held_timing_scale,
   input  logic [7:0]       held_lop_limit,
+  input  logic [7:0]       held_pilot_min,
   output logic [3:0][15:0] ratio,
   output logic [3:0][6:0]  offset,
   output logic [3:0]       kp,
@@ -23,12 +24,14 @@ module jc_config_core (
   output logic [23:0]      preset_freq,
   output logic [15:0]      timing_scale,
   output logic [7:0]       lop_limit,
+  output logic [7:0]       pilot_min,
   output logic             lanes_enabled,
   output logic             restart_req,
   input  logic             lop,
   input  logic             acquiring,
+  input  logic             low_group,
   output logic             sreq,
-  output logic [10:0]      sdata,
+  output logic [11:0]      sdata,
   input  logic             sack,
   input  logic             status_wanted
 );
@@ -44,7 +47,8 @@ module jc_config_core (
   logic [7:0]  restart_count;
   logic        sack_s;
   logic        status_wanted_s;
-  logic [10:0] status_word;
+  logic        pilot_low;
+  logic [11:0] status_word;
   logic        status_send;
   logic        sdata_clk;
 
@@ -118,6 +122,7 @@ module jc_config_core (
       preset_freq <= 24'd0;
       timing_scale <= 16'd0;
       lop_limit <= 8'd8;
+      pilot_min <= 8'd0;
     end else begin
       ratio <= held_ratio;
       for (int k = 0; k < 4; k++) begin
@@ -128,6 +133,7 @@ module jc_config_core (
       preset_freq <= held_preset_freq;
       timing_scale <= held_timing_scale;
       lop_limit <= held_lop_limit;
+      pilot_min <= held_pilot_min;
     end
   end
 
@@ -146,6 +152,19 @@ module jc_config_core (
     end
   end
 
+  // low pilot flag, cleared by the next load
+  // low_group is a clk_d4 register, so it is sampled where ph4 becomes 1. A low group in the load's own
+  // cycle keeps the flag set.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      pilot_low <= 1'b0;
+    end else if (phase_one_next && low_group) begin
+      pilot_low <= 1'b1;
+    end else if (load) begin
+      pilot_low <= 1'b0;
+    end
+  end
+
   // status channel to the ring
   jc_sync u_sack_sync (
     .clk (clk),
@@ -159,7 +178,7 @@ module jc_config_core (
     .q   (status_wanted_s)
   );
 
-  assign status_word = {restart_count, lop, acquiring, config_valid};
+  assign status_word = {pilot_low, restart_count, lop, acquiring, config_valid};
 
   // lop and acquiring are clk_d4 registers, so the word is taken only where ph4 becomes 1
   assign status_send = !sreq && !sack_s && phase_one_next && ((status_word != sdata) || status_wanted_s);
@@ -173,7 +192,7 @@ module jc_config_core (
 
   always_ff @(posedge sdata_clk) begin
     if (core_rst) begin
-      sdata <= 11'd0;
+      sdata <= 12'd0;
     end else begin
       sdata <= status_word;
     end

@@ -4,8 +4,10 @@ module jc_cordic (
   input  logic [9:0]  sum_i,
   input  logic [9:0]  sum_q,
   input  logic        sum_valid,
+  input  logic [7:0]  pilot_min,
   output logic [15:0] phase,
-  output logic        phase_valid
+  output logic        phase_valid,
+  output logic        low_group
 );
 
   localparam int ITERATIONS = 14;
@@ -37,6 +39,8 @@ module jc_cordic (
   logic signed [15:0] stage_2_y;
   logic        [15:0] stage_2_z;
   logic               stage_2_valid;
+  logic        [7:0]  level;
+  logic               level_low;
 
   // move the vector into the right half plane
   assign x_start = {{2{sum_i[9]}}, sum_i, 4'd0};
@@ -80,15 +84,22 @@ module jc_cordic (
     phase <= z_out[13];
   end
 
+  // pilot level from the stage-2 x, which already carries the CORDIC gain
+  // The final x is not kept, so the level is taken after iteration 8, a few LSBs short of it.
+  assign level = stage_2_x[14:7];
+  assign level_low = level < pilot_min;
+
   always_ff @(posedge clk) begin
     if (d4_rst) begin
       stage_1_valid <= 1'b0;
       stage_2_valid <= 1'b0;
       phase_valid <= 1'b0;
+      low_group <= 1'b0;
     end else begin
       stage_1_valid <= sum_valid;
       stage_2_valid <= stage_1_valid;
-      phase_valid <= stage_2_valid;
+      phase_valid <= stage_2_valid && !level_low;
+      low_group <= stage_2_valid && level_low;
     end
   end
 

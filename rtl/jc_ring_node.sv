@@ -19,11 +19,12 @@ module jc_ring_node (
   output logic [23:0]      held_preset_freq,
   output logic [15:0]      held_timing_scale,
   output logic [7:0]       held_lop_limit,
+  output logic [7:0]       held_pilot_min,
   output logic             req,
   input  logic             ack,
   input  logic             reload_req,
   input  logic             sreq,
-  input  logic [10:0]      sdata,
+  input  logic [11:0]      sdata,
   output logic             sack,
   output logic             status_wanted
 );
@@ -55,6 +56,7 @@ module jc_ring_node (
   logic [23:0]      shadow_preset_freq;
   logic [15:0]      shadow_timing_scale;
   logic [7:0]       shadow_lop_limit;
+  logic [7:0]       shadow_pilot_min;
   logic             loop_gain_clk;
   logic             preset_freq_clk;
   logic             timing_scale_clk;
@@ -74,7 +76,7 @@ module jc_ring_node (
   logic             sreq_s_d;
   logic             take_status;
   logic             status_clk;
-  logic [10:0]      status_copy;
+  logic [11:0]      status_copy;
 
   // address decode
   assign own = (ring_in_addr[11:4] == 8'h00);
@@ -190,8 +192,10 @@ module jc_ring_node (
   always_ff @(posedge lop_limit_clk) begin
     if (ring_rst) begin
       shadow_lop_limit <= LOP_LIMIT_RESET;
+      shadow_pilot_min <= 8'd0;
     end else begin
       shadow_lop_limit <= ring_in_data[7:0];
+      shadow_pilot_min <= ring_in_data[15:8];
     end
   end
 
@@ -200,7 +204,7 @@ module jc_ring_node (
     read_value = 32'd0;
     case (ring_in_addr[3:0])
       4'h0: read_value[1:0] = {shadow_restart, shadow_enable};
-      4'h2: read_value[15:0] = {status_copy[10:3], 4'd0, apply_busy, status_copy[2:0]};
+      4'h2: read_value[15:0] = {status_copy[10:3], 3'd0, status_copy[11], apply_busy, status_copy[2:0]};
       4'h4: read_value[15:0] = shadow_ratio[0];
       4'h5: read_value[15:0] = shadow_ratio[1];
       4'h6: read_value[15:0] = shadow_ratio[2];
@@ -212,7 +216,7 @@ module jc_ring_node (
       4'hc: read_value[11:0] = {shadow_ki, 4'd0, shadow_kp};
       4'hd: read_value[23:0] = shadow_preset_freq;
       4'he: read_value[15:0] = shadow_timing_scale;
-      4'hf: read_value[7:0] = shadow_lop_limit;
+      4'hf: read_value[15:0] = {shadow_pilot_min, shadow_lop_limit};
       default: read_value = 32'd0;
     endcase
   end
@@ -292,6 +296,7 @@ module jc_ring_node (
       held_preset_freq <= 24'd0;
       held_timing_scale <= 16'd0;
       held_lop_limit <= LOP_LIMIT_RESET;
+      held_pilot_min <= 8'd0;
     end else begin
       held_enable <= shadow_enable;
       held_restart <= shadow_restart;
@@ -302,6 +307,7 @@ module jc_ring_node (
       held_preset_freq <= shadow_preset_freq;
       held_timing_scale <= shadow_timing_scale;
       held_lop_limit <= shadow_lop_limit;
+      held_pilot_min <= shadow_pilot_min;
     end
   end
 
@@ -331,7 +337,7 @@ module jc_ring_node (
 
   always_ff @(posedge status_clk) begin
     if (ring_rst) begin
-      status_copy <= 11'd0;
+      status_copy <= 12'd0;
     end else begin
       status_copy <= sdata;
     end

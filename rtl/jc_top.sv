@@ -63,6 +63,7 @@ module jc_top (
   logic             d0_valid;
   logic [15:0]      cordic_phase;
   logic             cordic_valid;
+  logic             low_group;
   logic [15:0]      e_q;
   logic [15:0]      p_q;
   logic             v_q;
@@ -86,11 +87,12 @@ module jc_top (
   logic [23:0]      held_preset_freq;
   logic [15:0]      held_timing_scale;
   logic [7:0]       held_lop_limit;
+  logic [7:0]       held_pilot_min;
   logic             req;
   logic             ack;
   logic             reload_req;
   logic             sreq;
-  logic [10:0]      sdata;
+  logic [11:0]      sdata;
   logic             sack;
   logic [3:0][15:0] ratio;
   logic [3:0][6:0]  offset;
@@ -99,6 +101,7 @@ module jc_top (
   logic [23:0]      preset_freq;
   logic [15:0]      timing_scale;
   logic [7:0]       lop_limit;
+  logic [7:0]       pilot_min;
   logic             lanes_enabled;
   logic             restart_req;
   logic [3:0][15:0] ratio_d4;
@@ -251,8 +254,10 @@ module jc_top (
     .sum_i       (d0_sum_i),
     .sum_q       (d0_sum_q),
     .sum_valid   (d0_valid),
+    .pilot_min   (pilot_min),
     .phase       (cordic_phase),
-    .phase_valid (cordic_valid)
+    .phase_valid (cordic_valid),
+    .low_group   (low_group)
   );
 
   jc_unwrap u_unwrap (
@@ -346,6 +351,7 @@ module jc_top (
     .held_preset_freq  (held_preset_freq),
     .held_timing_scale (held_timing_scale),
     .held_lop_limit    (held_lop_limit),
+    .held_pilot_min    (held_pilot_min),
     .req               (req),
     .ack               (ack),
     .reload_req        (reload_req),
@@ -373,6 +379,7 @@ module jc_top (
     .held_preset_freq  (held_preset_freq),
     .held_timing_scale (held_timing_scale),
     .held_lop_limit    (held_lop_limit),
+    .held_pilot_min    (held_pilot_min),
     .ratio             (ratio),
     .offset            (offset),
     .kp                (kp),
@@ -380,10 +387,12 @@ module jc_top (
     .preset_freq       (preset_freq),
     .timing_scale      (timing_scale),
     .lop_limit         (lop_limit),
+    .pilot_min         (pilot_min),
     .lanes_enabled     (lanes_enabled),
     .restart_req       (restart_req),
     .lop               (lop),
     .acquiring         (acquiring),
+    .low_group         (low_group),
     .sreq              (sreq),
     .sdata             (sdata),
     .sack              (sack),

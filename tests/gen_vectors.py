@@ -104,8 +104,10 @@ class CaptureTop(JcTop):
         loop = estimator.loop
         lop = loop.lop
         acquiring = loop.acquiring
+        low_group = estimator.cordic.low_group
         d4_reset = not self.d4_sync[1]
-        estimator.clock(self.decimator, d4_reset or estimator.restart_d4, d4_reset, estimator.config_d4)
+        estimator.clock(self.decimator, d4_reset or estimator.restart_d4, d4_reset, estimator.config_d4,
+                        self.config.active.pilot_min)
         estimator.config_d4 = self.config.active
         estimator.restart_d4 = 0 if d4_reset else self.config.restart_req
         if rst_core_n:
@@ -127,7 +129,7 @@ class CaptureTop(JcTop):
         # core side of the handshakes, then the ring node against the core's old state
         core_before = SimpleNamespace(ack=config.ack, reload_req=config.reload_req, sreq=config.sreq,
                                       sdata=config.sdata)
-        config.clock(reset, phase_to_1, move, self.ring, lop, acquiring)
+        config.clock(reset, phase_to_1, move, self.ring, lop, acquiring, low_group)
         self.ring.clock(
             ring["rst_ring_n"] & 1, ring["ring_in_valid"] & 1, ring["ring_in_write"] & 1,
             ring["ring_in_addr"] & 0xFFF, ring["ring_in_data"] & 0xFFFFFFFF, core_before,

@@ -21,7 +21,7 @@ UNUSED_BITS = {
     LOOP_GAIN: 0xFFFFF0F0,
     PRESET_FREQ: 0xFF000000,
     TIMING_SCALE: 0xFFFF0000,
-    LOP_LIMIT: 0xFFFFFF00,
+    LOP_LIMIT: 0xFFFF0000,
 }
 
 CORE_PORTS = ("rst_core_n", "div_sync", "sample_valid", "sample_data", "pilot_valid", "pilot_data")
@@ -101,15 +101,22 @@ class Stimulus:
 
     # pilot tone
 
-    def pilot(self, first, last, turns_per_period, jitter=None, amplitude=100.0, valid=None):
+    def pilot(self, first, last, turns_per_period, jitter=None, amplitude=100.0, valid=None, noise=0.0):
+        # amplitude is a number or a function of the cycle; noise is the deviation added to I and Q
         step = turns_per_period / 4.0
         for cycle in range(first, min(last, self.core_cycles)):
             phase = step * cycle
             if jitter is not None:
                 phase += jitter(cycle)
             angle = 2.0 * math.pi * phase
-            i_value = max(-128, min(127, round(amplitude * math.cos(angle))))
-            q_value = max(-128, min(127, round(amplitude * math.sin(angle))))
+            level = amplitude(cycle) if callable(amplitude) else amplitude
+            i_value = level * math.cos(angle)
+            q_value = level * math.sin(angle)
+            if noise:
+                i_value += self.rng.gauss(0.0, noise)
+                q_value += self.rng.gauss(0.0, noise)
+            i_value = max(-128, min(127, round(i_value)))
+            q_value = max(-128, min(127, round(q_value)))
             self.core["pilot_data"][cycle] = complex_byte(i_value, q_value)
             self.core["pilot_valid"][cycle] = 1 if valid is None else int(valid(cycle))
 
@@ -156,7 +163,7 @@ class Stimulus:
 
 
 def base_settings(ratios=(1.0371, -0.7519, 0.5113, 1.4987), offsets=(34, 40, 50, 60), kp=2, ki=6,
-                  preset=0, timing_scale=0.2617, lop_limit=8, enable=1, restart=1):
+                  preset=0, timing_scale=0.2617, lop_limit=8, pilot_min=0, enable=1, restart=1):
     settings = []
     for index, ratio in enumerate(ratios):
         settings.append((RATIO + index, q312(ratio)))
@@ -165,7 +172,7 @@ def base_settings(ratios=(1.0371, -0.7519, 0.5113, 1.4987), offsets=(34, 40, 50,
     settings.append((LOOP_GAIN, (ki << 8) | kp))
     settings.append((PRESET_FREQ, preset))
     settings.append((TIMING_SCALE, q312(timing_scale)))
-    settings.append((LOP_LIMIT, lop_limit))
+    settings.append((LOP_LIMIT, (pilot_min << 8) | lop_limit))
     settings.append((CONTROL, (restart << 1) | enable))
     return settings
 

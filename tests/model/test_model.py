@@ -6,9 +6,11 @@ import pytest
 
 from model import JcSubcarrier, JcTop, run
 from model.cli import main as cli_main
-from model.estimator import RUN, Scaler, cordic_phase, wrap16
+from model.estimator import RUN, Cordic, Scaler, cordic_first_stage, cordic_iterations, cordic_phase, \
+    cordic_stage_2_x, pilot_level, wrap16
 from model.ring import (
-    APPLY, CONTROL, LOOP_GAIN, OFFSET, PRESET_FREQ, RATIO, RESET_REGISTERS, STATUS, TIMING_SCALE, ActiveConfig,
+    APPLY, CONTROL, LOOP_GAIN, LOP_LIMIT, OFFSET, PRESET_FREQ, RATIO, RESET_REGISTERS, STATUS, TIMING_SCALE,
+    ActiveConfig, CoreConfig,
 )
 from model.subcarrier import FARROW_POINTS, Gearbox, pack_half, rotate_half, unpack_half
 from model.tables import CORDIC_ANGLES, COSINE, SINE
@@ -477,6 +479,180 @@ def test_lanes_wait_for_first_apply_after_core_reset():
         outputs.append(driver.step(rst_core_n=1, sample_valid=1))
     assert len(outputs) > 20
     assert not any(out[f"lane{k}_valid"] for out in outputs[6:] for k in range(4))
+
+
+# pilot level qualifier
+
+CORDIC_GAIN_8 = math.prod(math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(9))
+
+
+def test_level_against_magnitude_over_every_sum():
+    # the figures of the specification's pilot level qualifier
+    x_errors = []
+    level_errors = []
+    for sum_i in range(-512, 512):
+        for sum_q in range(-512, 512):
+            ideal = 16 * CORDIC_GAIN_8 * math.hypot(sum_i, sum_q)
+            x = cordic_stage_2_x(sum_i, sum_q)
+            x_errors.append(x - ideal)
+            level_errors.append(pilot_level(x) - ideal / 128)
+    assert -4.17 < min(x_errors) < -4.16 and 5.16 < max(x_errors) < 5.17
+    assert -1.03 < min(level_errors) < -1.02 and 0.03 < max(level_errors) < 0.031
+
+
+class ReleaseCordic(Cordic):
+    # release 1.2's third stage passes the stage-2 valid on unqualified
+    def clock(self, sum_i, sum_q, valid, reset, pilot_min=0):
+        first, second, _ = self.stages
+        first_valid = 0 if reset else first[3]
+        second_valid = 0 if reset else second[3]
+        self.stages = [
+            cordic_first_stage(sum_i, sum_q) + (0 if reset else valid,),
+            cordic_iterations(*first[:3], 5, 8) + (first_valid,),
+            cordic_iterations(*second[:3], 9, 13) + (second_valid,),
+        ]
+
+
+def test_pilot_min_zero_is_release_behaviour():
+    # a weak pilot with gaps and stretches of 0, where the level is 0 too
+    rng = random.Random(11)
+    ours = Driver()
+    release = Driver()
+    release.top.estimator.cordic = ReleaseCordic()
+    for driver in (ours, release):
+        driver.start([(PRESET_FREQ, round(0.3 * LOOP_TURN)), (LOP_LIMIT, 0x0004), (CONTROL, 3)])
+    low_groups = 0
+    for n in range(3000):
+        amplitude = 0 if 1200 <= n < 1400 else 3 + n % 40
+        inputs = {"pilot_valid": int(rng.random() > 0.01), "pilot_data": pilot_word(0.075 * n, amplitude)}
+        if n % 500 == 0:
+            for driver in (ours, release):
+                driver.read(STATUS)
+        assert ours.step(**inputs) == release.step(**inputs)
+        low_groups += ours.top.estimator.cordic.low_group
+    assert low_groups == 0 and ours.top.config.pilot_low == 0
+    assert ours.reads(STATUS) == release.reads(STATUS)
+
+
+def constant_pilot(driver, cycles, sample=(50, 0)):
+    trace = []
+    for _ in range(cycles):
+        driver.step(pilot_valid=1, pilot_data=(sample[0] & 0xFF) | ((sample[1] & 0xFF) << 8))
+        top = driver.top
+        trace.append((top.d4_q, top.estimator.cordic.valid, top.estimator.cordic.low_group, top.config.pilot_low,
+                      top.estimator.loop.lop, top.config.active.pilot_min))
+    return trace
+
+
+def test_level_boundary_and_low_group():
+    # four samples of (50, 0) sum to (200, 0), level 41
+    level = pilot_level(cordic_stage_2_x(200, 0))
+    assert level == 41
+
+    driver = Driver()
+    driver.start([(LOP_LIMIT, (level << 8) | 8), (CONTROL, 3)])
+    trace = constant_pilot(driver, 400)
+    assert driver.top.config.active.pilot_min == level
+    edges = [entry for entry in trace[100:] if entry[0]]
+    assert all(entry[1] == 1 and entry[2] == 0 for entry in edges)
+    assert driver.top.config.pilot_low == 0 and driver.top.estimator.loop.acquiring == 0
+
+    driver.write(LOP_LIMIT, ((level + 1) << 8) | 5)
+    driver.write(CONTROL, 1)
+    driver.write(APPLY, 0)
+    trace = constant_pilot(driver, 400)
+    load = next(n for n, entry in enumerate(trace) if entry[5] == level + 1)
+    first_low = next(n for n, entry in enumerate(trace) if entry[2])
+    # pilot_min is read from the active set at the first clk_d4 edge after the load
+    assert first_low == load + 3 and trace[first_low][0] == 1
+    assert trace[first_low][1] == 0
+    # the flag follows at the next edge where ph4 becomes 1
+    assert trace[first_low + 1][3] == 1 and trace[first_low][3] == 0
+    # every group is low from then on, the loop coasts and declares loss of pilot
+    edges = [entry for entry in trace[first_low:] if entry[0]]
+    assert all(entry[1] == 0 and entry[2] == 1 for entry in edges)
+    lost = next(n for n, entry in enumerate(trace) if entry[4])
+    # the loop filter sees the first low group two clk_d4 edges later and counts five
+    assert lost == first_low + 4 * (2 + 5 - 1)
+    assert driver.top.config.pilot_low == 1
+
+
+def test_pilot_low_cleared_by_load_and_set_wins():
+    driver = Driver()
+    driver.start([(LOP_LIMIT, (60 << 8) | 8), (CONTROL, 1)])
+    constant_pilot(driver, 300)
+    assert driver.top.config.pilot_low == 1
+
+    # the load of pilot_min 0 meets the last low group, so the flag stays set
+    driver.write(LOP_LIMIT, 8)
+    driver.write(APPLY, 0)
+    trace = constant_pilot(driver, 300)
+    load = next(n for n, entry in enumerate(trace) if entry[5] == 0)
+    assert trace[load][2] == 1 and trace[load][3] == 1
+    assert all(entry[2] == 0 for entry in trace[load + 3:])
+    assert driver.top.config.pilot_low == 1
+
+    # the next apply clears it at its load
+    driver.write(APPLY, 0)
+    trace = constant_pilot(driver, 300)
+    cleared = next(n for n, entry in enumerate(trace) if entry[3] == 0)
+    assert trace[cleared - 1][2] == 0 and driver.top.config.pilot_low == 0
+
+    # a core reset clears it too
+    driver.write(LOP_LIMIT, (60 << 8) | 8)
+    driver.write(APPLY, 0)
+    constant_pilot(driver, 300)
+    assert driver.top.config.pilot_low == 1
+    driver.run(10, rst_core_n=0)
+    assert driver.top.config.pilot_low == 0 and driver.top.config.active.pilot_min == 0
+
+
+class HeldSet:
+    def __init__(self, pilot_min):
+        registers = list(RESET_REGISTERS)
+        registers[LOP_LIMIT] = (pilot_min << 8) | 8
+        self.held = tuple(registers)
+        self.req = self.sack = self.status_wanted = 0
+
+
+def test_pilot_low_set_and_clear_in_one_cycle():
+    config = CoreConfig()
+    config.load_pending = 1
+    config.clock(0, 1, 0, HeldSet(9), 0, 0, low_group=1)
+    assert config.active.pilot_min == 9 and config.pilot_low == 1
+    config.load_pending = 1
+    config.clock(0, 0, 0, HeldSet(7), 0, 0, low_group=1)
+    assert config.active.pilot_min == 9 and config.pilot_low == 1
+    config.clock(0, 1, 0, HeldSet(7), 0, 0, low_group=0)
+    assert config.active.pilot_min == 7 and config.pilot_low == 0
+
+
+def test_status_word_and_read_back():
+    driver = Driver()
+    driver.start([(LOP_LIMIT, 0xFFFF5A08), (CONTROL, 3)])
+    driver.read(LOP_LIMIT)
+    constant_pilot(driver, 400)
+    top = driver.top
+    assert top.config.active.pilot_min == 0x5A and top.config.active.lop_limit == 8
+    assert top.config.pilot_low == 1 and top.config.sdata >> 11 == 1
+    driver.read(STATUS)
+    driver.run(60)
+    assert driver.reads(LOP_LIMIT) == [0x5A08]
+    status = driver.reads(STATUS)[0]
+    # pilot_low, acquiring and configured, restart_count 1
+    # No group is valid after the restart, so the loop stays in SEED and never declares loss of pilot.
+    assert status & 0xFF == 0x13 and status >> 8 == 1
+
+    # a ring reset returns pilot_min to 0 in the shadow but keeps the active copy
+    driver.ring["rst_ring_n"] = 0
+    driver.run(40)
+    driver.ring["rst_ring_n"] = 1
+    driver.run(40)
+    driver.read(LOP_LIMIT)
+    driver.read(STATUS)
+    driver.run(60)
+    assert driver.reads(LOP_LIMIT)[-1] == 8 and top.config.active.pilot_min == 0x5A
+    assert driver.reads(STATUS)[-1] & 0x10
 
 
 # run() and the command line
