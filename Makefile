@@ -14,7 +14,7 @@ TOP_DIR := $(BUILD)/flow/jc_top
 PART_RESULTS := $(PART_DIR)/results/asap7/jc_subcarrier/base
 TOP_RESULTS := $(TOP_DIR)/results/asap7/jc_top/base
 PART_FINAL := $(PART_DIR)/results/asap7/jc_subcarrier/eco
-TOP_FINAL := $(TOP_DIR)/results/asap7/jc_top/eco
+TOP_FINAL := $(TOP_DIR)/results/asap7/jc_top/cr1
 # hold margin of the routed ECO at both levels: routing the whole design again after it took up
 # to 8 ps of hold at FF from the SRAM write data paths of the top (run record "Routed ECO in
 # rounds", trial 2, repaired to 5 ps)
@@ -25,7 +25,7 @@ TOP_CONFIG := flow/jc_top/config.mk
 
 .PHONY: ci test lock vectors model-test xcheck bench bench-part bench-top mutants \
 	synth-part place-part gpl-part views-part views-part-early floorplan-check early-part \
-	scan-part scan-top scan-case synth-top place-top early-top clean \
+	scan-part scan-top scan-case synth-top early-top clean \
 	flat-timing clock-report floorplan-figures own-inputs own-cases own-checks gds-case pictures signoff handoff \
 	flat-timing-case clock-report-case floorplan-figures-case scan-part-final divider-paths release
 
@@ -49,6 +49,10 @@ vectors:
 	  { $(PYTHON) tests/gen_vectors.py --out $(BUILD)/vectors && \
 	    $(STAMP) write $(BUILD)/vectors/.stamp model tests/cases tests/stimulus.py tests/gen_vectors.py; }
 
+# the runs of release 1.2, generated from its commit, against this tree's
+vectors-release: vectors
+	$(PYTHON) tests/release_vectors.py --head $(BUILD)/vectors
+
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
 
@@ -65,11 +69,18 @@ mutants: vectors
 	signoff run signoff/jc_top.toml --only coverage,mutants --out $(BUILD)/signoff/mutants_top
 
 # partition flow
-PART_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(PART_CONFIG)) WORK_HOME=$(abspath $(PART_DIR))
+# placement and routing repeat exactly only at a fixed thread count, and release 1.2 was built at 14
+PART_THREADS := 14
+PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(PART_THREADS) \
+	DESIGN_CONFIG=$(abspath $(PART_CONFIG)) WORK_HOME=$(abspath $(PART_DIR))
 FLOW_COMMON := flow/scripts/common/flow_gate.tcl flow/scripts/common/clock_layers.tcl flow/scripts/common/driver_behind.tcl
 ECO_SCRIPTS := flow/scripts/common/eco.mk flow/scripts/common/eco_extract.tcl flow/scripts/common/eco_repair.tcl \
 	flow/scripts/common/eco_route.tcl
-PART_INPUTS := $(RTL) $(PART_CONFIG) constraints/jc_subcarrier.func.sdc constraints/jc_subcarrier.shift.sdc \
+# the partition's own RTL, as its flow configuration lists it
+PART_RTL := $(patsubst $(CURDIR)/%,%,$(shell MAKEFLAGS= $(MAKE) -s -f $(PART_CONFIG) \
+	--eval '.PHONY: verilog-files' --eval 'verilog-files: ; @echo $$(VERILOG_FILES)' verilog-files))
+$(if $(filter rtl/jc_subcarrier.sv,$(PART_RTL)),,$(error the partition's RTL list could not be read from $(PART_CONFIG)))
+PART_INPUTS := $(PART_RTL) $(PART_CONFIG) constraints/jc_subcarrier.func.sdc constraints/jc_subcarrier.shift.sdc \
 	$(filter-out flow/scripts/partition_views.tcl,$(wildcard flow/scripts/partition_*.tcl)) \
 	$(wildcard flow/scripts/scan_*.tcl) $(FLOW_COMMON)
 
@@ -130,16 +141,14 @@ synth-top:
 	$(STAMP) check $(TOP_DIR)/synth.stamp $(TOP_INPUTS) || \
 	  { $(TOP_FLOW) synth && $(STAMP) write $(TOP_DIR)/synth.stamp $(TOP_INPUTS); }
 
-place-top: synth-top views-part
-	$(TOP_FLOW) place
-
 
 early-top: synth-top
 	signoff run signoff/jc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_top
 
 include flow/scripts/common/eco.mk
 include flow/jc_subcarrier/stages.mk
-include flow/jc_top/stages.mk
+include flow/start.mk
+include flow/cr1.mk
 
 # the project's own checks on the signed-off layouts
 PART_SIGNOFF := $(BUILD)/signoff/part_full
@@ -190,7 +199,7 @@ pictures: final-part final-top
 	  openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/placement_image.tcl
 	LAYOUT_ODB=$(PART_RESULTS)/5_1_grt.odb LAYOUT_PNG=runs/jc_subcarrier_congestion.png LAYOUT_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/congestion_image.tcl
-	LAYOUT_ODB=$(TOP_RESULTS)/5_1_grt.odb LAYOUT_PNG=runs/jc_top_congestion.png LAYOUT_WIDTH=1000 \
+	LAYOUT_ODB=$(START_BASE)/5_1_grt.odb LAYOUT_PNG=runs/jc_top_congestion.png LAYOUT_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/congestion_image.tcl
 
 # placed netlists and estimated parasitics of both levels, the default inputs of the flat cases
@@ -200,7 +209,7 @@ own-inputs: final-part final-top
 	mkdir -p $(OWN_INPUTS)
 	PLACED_DB=$(PART_RESULTS)/3_place.odb PLACED_OUTPUT=$(OWN_INPUTS)/jc_subcarrier \
 	  openroad -no_init -no_splash -exit scripts/placed_inputs.tcl > $(OWN_INPUTS)/placed_jc_subcarrier.log 2>&1
-	PLACED_DB=$(TOP_RESULTS)/3_place.odb PLACED_OUTPUT=$(OWN_INPUTS)/jc_top \
+	PLACED_DB=$(START_BASE)/3_place.odb PLACED_OUTPUT=$(OWN_INPUTS)/jc_top \
 	  openroad -no_init -no_splash -exit scripts/placed_inputs.tcl > $(OWN_INPUTS)/placed_jc_top.log 2>&1
 	test -s $(OWN_INPUTS)/jc_subcarrier.placed.spef && test -s $(OWN_INPUTS)/jc_top.placed.spef
 
@@ -232,14 +241,18 @@ signoff:
 
 include flow/handoff.mk
 
-# A release: both levels built and signed off with their records written, every own check and the
+# A release: release 1.2's start checked against run 25, the earlier runs' vectors against release
+# 1.2's, both levels built and signed off with their records written, every own check and the
 # hand-off, then the release bars at both levels on the same build. Nothing may stand in
 # signoff/pending.
 release:
+	$(MAKE) --no-print-directory start-check
+	$(MAKE) --no-print-directory vectors-release
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
+	openroad -python -no_splash -exit scripts/spare_distance.py $(CR1_RESULTS)/spares.odb
 	$(MAKE) --no-print-directory handoff
 	signoff run signoff/jc_subcarrier.toml --release --out $(BUILD)/signoff/part_release -j $(THREADS)
 	signoff run signoff/jc_top.toml --release --out $(BUILD)/signoff/top_release -j $(THREADS)
 
 clean:
-	rm -rf $(BUILD)/vectors $(BUILD)/signoff $(BUILD)/flow
+	rm -rf $(BUILD)/vectors $(BUILD)/signoff $(BUILD)/flow $(BUILD)/start

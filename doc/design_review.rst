@@ -193,6 +193,76 @@ with the runs.
        +38.7 ps of setup and +8.5 ps of hold.
      - Partition and top sign-off timing runs, flat timing script
 
+Change CR-1
+-----------
+
+The pilot level qualifier of change CR-1 was taken as an ECO on release 1.2's
+routed top, with spare cells added in the same step. The plan was reviewed
+against the released sources, the requirements and the sign-off command's ECO
+checks before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR1-1
+     - The testbench fills the bits that read 0 with random data on every
+       configuration write, and LOP_LIMIT's mask covered [15:8]. After the
+       change that byte is ``pilot_min``, and most writes would set it above
+       the bench pilot, so every group would be invalid and the runs would no
+       longer test tracking.
+     - serious
+     - The mask is now [31:16] with the same random draw, so the existing
+       runs write ``pilot_min`` = 0. The integration notes state that
+       LOP_LIMIT[15:8] must be written 0 to keep release 1.2's behaviour.
+     - ``make vectors-release``: the expected outputs of the eleven earlier
+       runs equal release 1.2's
+   * - CR1-2
+     - The release's routed ECO rounds remove fill over the whole die, resize
+       start cells and route every net again, so cells would move and
+       untouched nets would change.
+     - serious
+     - The change is a stage of its own in one OpenROAD session. Start cells
+       and nets are marked do-not-touch, new cells go into free sites and
+       replace only the fill under them, repair adds cells only, and global
+       and detailed routing run incrementally in the same session.
+     - ``frozen`` check of the release run, its figures in the README
+   * - CR1-3
+     - Only z leaves the CORDIC's last stage, so synthesis removed the final
+       x. Comparing the final x would copy ten 16-bit add and subtract stages
+       into the patch.
+     - serious
+     - The level is ``stage_2_x[14:7]``, the x register after iteration 8,
+       compared in the third stage. The specification gives its scale, gain
+       and bound, and the model uses the same bits.
+     - pilot_fade run, ``equiv`` and ``rtl`` on the patched netlist
+   * - CR1-4
+     - A scan flop on no chain fails the scan shift check, and a flop with a
+       tied clock pin may be an unclocked register to sign-off's constrained
+       check.
+     - serious
+     - The spare flops are DFFHQNx1 with every input tied low. Sign-off's
+       timing, structure, ``equiv`` and ``rtl`` were run on the spare stage
+       alone and passed, the constrained check among them, so the tied clock
+       stands and no entry is needed.
+     - sign-off run on the spare stage (run record "Change CR-1 as an ECO")
+   * - CR1-5
+     - The start could be built differently from release 1.2: at another
+       thread count the placement differs, a checkout without the release
+       commit cannot build it, and the partition's stamps named the top's RTL.
+     - serious
+     - ``make start`` builds the top from release 1.2's commit at 14 threads
+       whatever THREADS says and fails clearly without the commit. The
+       partition's stamps name only what it reads, and one partition serves
+       the start and the ECO.
+     - ``make start-check`` in the release run: the start's layout figures
+       against run 25's
+
 Surviving mutants
 -----------------
 

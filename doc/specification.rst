@@ -170,6 +170,10 @@ is 2^16.
      - phase
      - 16
      - One turn is 2^16
+   * - CORDIC stage 2 to the level compare
+     - level
+     - 8
+     - Unsigned, ``stage_2_x[14:7]``, about 4.858 units of the sum's magnitude
    * - Loop state
      - prediction, frequency
      - 24 each
@@ -317,7 +321,161 @@ is, with all values 16 bits wide and z wrapping:
 
 A[i] = round(atan(2^-i) / 2 pi x 65536), which is 8192, 4836, 2555, 1297, 651,
 326, 163, 81, 41, 20, 10, 5, 3 and 1 for i = 0 to 13. The output phase p is the
-final z. The valid travels with the data.
+final z. The valid travels with the data and is qualified in stage 3 by the
+pilot level.
+
+Pilot level qualifier
+~~~~~~~~~~~~~~~~~~~~~
+
+The phase of a faded pilot is mostly noise, and a loop that follows it puts
+that noise into every phase word. A group whose magnitude is below the
+programmable minimum ``pilot_min`` (LOP_LIMIT[15:8]) is therefore treated as
+an invalid group. The loop coasts at its held frequency, ``lop_count``
+advances, and loss of pilot is declared exactly as for a pilot gap.
+
+The level of a group is ``stage_2_x[14:7]``, the top bits of the stage-2 x
+register, which holds x after iterations 0 to 8 and is never negative after the
+half-plane move. The final x is not used, because stage 3 does not keep it.
+The level is compared with the active ``pilot_min`` as an unsigned 8-bit
+number at the ``clk_d4`` edge that registers the phase:
+
+* low = stage-2 valid and (level < ``pilot_min``)
+* stage-3 valid = stage-2 valid and not low
+* ``low_group`` = low, a ``clk_d4`` register reset with the CORDIC's valids
+
+``low_group`` is 1 for exactly the period in which the stage-3 valid is 0
+because of the level. No stage is added, so the latency is unchanged. With
+``pilot_min`` 0 no group is ever low, and the estimator behaves as in release
+1.2 bit for bit. The CORDIC reads ``pilot_min`` from the active set itself,
+not from the estimator's ``clk_d4`` copy, so a new value is first compared at
+the first ``clk_d4`` edge after the load edge, one period ahead of the other
+loop settings.
+
+The stage-2 x is close to 16 K8 \|s\|, where \|s\| is the magnitude of the
+group sum fed to the CORDIC and K8 = 1.64676 is the gain of iterations 0 to 8,
+the product of sqrt(1 + 2^-2i) for i = 0 to 8. One level unit is therefore
+128 / (16 K8) = 4.858 units of \|s\|. For a tone of amplitude a pilot LSBs that
+advances f turn per core cycle, \|s\| = a \|sin(4 pi f) / sin(pi f)\|, which is
+4a for a slow tone, 3.98a at 0.05 turn per ``clk_d4`` period and 3.47a at 0.3
+turn. One level unit is then about 1.22 pilot LSBs of amplitude, and a pilot of
+amplitude 100 at 0.05 turn per period is at level 82. The largest stage-2 x is
+19,078, which is level 149, so a ``pilot_min`` above 149 makes every group
+low.
+
+The error against the true magnitude was computed with the model's bit-exact
+CORDIC over all 2^20 pairs of 10-bit sums (model test
+``test_level_against_magnitude_over_every_sum``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Smallest error
+     - Largest error
+   * - stage-2 x minus 16 K8 \|s\|, in x LSBs
+     - -4.17
+     - +5.17
+   * - level minus \|s\| / 4.858, in level units
+     - -1.025
+     - +0.031
+
+A group is therefore never low when \|s\| > 4.858 (``pilot_min`` + 0.025), and
+always low when \|s\| < 4.858 (``pilot_min`` - 0.031). The threshold is sharp
+to about 0.15 units of \|s\| on either side of 4.858 ``pilot_min``.
+
+The sticky flag ``pilot_low`` stands in the configuration unit beside the
+status word and is reset by the core reset. At every edge at which ``ph4``
+becomes 1, or is forced to 1 by a sync, it is set if ``low_group`` is 1, and
+otherwise cleared if the load of an apply lands at that edge. A low group at the
+load's own edge keeps the flag set, so that no low group goes unreported. Note
+that an apply which lowers ``pilot_min`` below the pilot's level lands while
+the last group compared with the old value is still in ``low_group``, so its
+own load leaves the flag set and the next apply clears it. ``pilot_low`` is the
+top bit of the 12-bit status word and reads as STATUS[4].
+
+The following figures show what the qualifier does in a fade. They were made
+with the model by ``python3 tests/fade_figures.py`` (defaults). The pilot
+advances 0.05 turn per ``clk_d4`` period at amplitude 100 with a sinusoidal
+jitter of 0.02 turn peak over 240 core cycles, Gaussian noise of 2 LSBs rms is
+added to I and Q, and the loop runs at kp 2, ki 6 and ``lop_limit`` 8. At core
+cycle 2000 the amplitude drops to 6 (level 4 to 5 without noise) for 24 core
+cycles (6 periods) or 800 core cycles (200 periods), and then returns to 100 at
+once. The error is the phase word at ratio 1.0, in 2^-16 turn, minus that of
+the same run without the fade, with the same noise and jitter. It is taken over
+the periods whose groups fall in the fade, and over the 100 periods after it.
+The settling time counts the periods until the error stays below 100 (0.55
+degree). The prediction offset is the loop's prediction minus that of the run
+without the fade, in the first period after the fade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 12 12 12 14 18
+
+   * - Fade
+     - ``pilot_min``
+     - Loss of pilot
+     - Error in the fade, rms
+     - Error in the fade, peak
+     - Error after, peak
+     - Settling, periods
+     - Prediction offset
+   * - 6 periods
+     - 0
+     - no
+     - 2,960
+     - 5,958
+     - 583
+     - 3
+     - -135
+   * - 6 periods
+     - 40
+     - no
+     - 595
+     - 834
+     - 872
+     - 8
+     - +749
+   * - 200 periods
+     - 0
+     - no
+     - 2,039
+     - 5,958
+     - 1,028
+     - 8
+     - -404
+   * - 200 periods
+     - 40
+     - yes
+     - 445
+     - 900
+     - 554
+     - 27
+     - +311
+
+With ``pilot_min`` 0 the loop tracks the noise of the faded groups, and the
+phase words carry an error of 2,000 to 3,000 rms with peaks of 5,958 (0.09
+turn). That is four to five times the jitter estimate of the run without the
+fade, 445 to 595 rms over the same periods. With ``pilot_min`` 40 (about 49
+pilot LSBs of amplitude) every faded group is low, and the phase words are 0
+during the fade. The error is then the correction that is missing, which is
+never larger than the jitter estimate itself. The short fade is coasted at the
+held frequency, the prediction is 749 off when the pilot returns, and the error
+settles in 8 periods. The long fade raises loss of pilot after 8 low groups,
+and the loop seeds again and settles 27 periods after the pilot returns. The
+qualifier costs a slower recovery and keeps the noise out of the phase words.
+
+The testbench run ``pilot_fade`` sets ``pilot_min`` 48 with the pilot at level
+82 and fades the pilot to amplitude 20 (level 16) twice. The first fade lasts
+12 core cycles, and the loop coasts through it. The second ramps down over 200
+core cycles, stays low for 400 and ramps up over 200, and raises loss of pilot.
+STATUS reads show ``pilot_low`` after each fade and its clear by an apply. An
+apply during the second fade lowers ``pilot_min`` to 40 and lands on a low
+group, so the flag stays set through the reacquisition, until an apply with the
+CONTROL restart bit clears it and restarts the loop. A ring reset at the end
+returns LOP_LIMIT to its reset value, while the active ``pilot_min`` stays 40.
+The run's own check asserts each of these steps on the model before its vectors
+are written.
 
 Unwrap against the prediction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,7 +537,9 @@ configuration at every ``clk_d4`` edge. The multipliers and shifters behind the
 settings are then timed in a ``clk_d4`` period, and every path from the core
 domain into the estimator is a register-to-register transfer in one core
 cycle, so no multicycle exception is needed. The cost is one ``clk_d4`` period
-of latency on a new setting and on a restart. The 8-bit wrapping ``restart_count`` counts the edges at which a request is
+of latency on a new setting and on a restart. ``pilot_min`` is the exception.
+The CORDIC compares it from the active set, so that path holds the 8-bit
+compare and is timed in one core cycle. The 8-bit wrapping ``restart_count`` counts the edges at which a request is
 set. A restart after a ``clk_d4`` reset is not counted.
 
 Scaler and hand-off
@@ -1040,6 +1200,76 @@ of the power that the SRAM's timing view gives. At the
 top, each partition is loaded with the power of its own sign-off run, which is
 the sign-off command's default for a hardened block, and the top's IR figures
 state that they include it.
+
+Spare cells
+-----------
+
+The top carries spare cells for a metal-only fix after tape-out. They are
+placed in 19 clusters of 16 cells: a grid of three columns and five rows over
+the west strip, and one cluster in each lane strip at the middle of its
+partition. Each cluster holds the mix below, all LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Cell
+     - In each cluster
+   * - INVx2, BUFx4f
+     - 2 each
+   * - NAND2x1, NOR2x1
+     - 2 each
+   * - AND2x2, OR2x2, AO22x1, OAI21x1, XOR2x1
+     - 1 each
+   * - DFFHQNx1
+     - 2
+   * - TIELOx1
+     - 1
+
+That is 304 cells, 1.23% of the top's 24,792 placed cells without fill, decap
+and tap cells. Every input of a cluster, the flops' clock pins among them, is
+tied low through the cluster's TIELOx1, every output is left open, and each
+spare cell and tie net is marked do-not-touch. Names begin with ``spare_`` and
+the cluster's number. The spare flops have no scan input, so no chain misses
+them, and a flop with its clock tied low never changes, which sign-off's timing
+and structure checks accept without an entry. No top cell is farther than
+17.0 um from the middle of its nearest cluster
+(``scripts/spare_distance.py`` on the spare stage of the release run). The
+partitions carry no spare cells, since adding them needs a partition rebuild.
+
+The spares are inserted on the routed top as a stage of their own
+(``flow/scripts/top/spare_cells.tcl``). Each cell goes to the free sites
+nearest its cluster's point, with one site kept free on either side, and only
+the fill and decap cells under it are removed. No placed cell moves. The tie
+nets are routed incrementally in the same session and the gaps are filled
+again.
+
+Change CR-1 as an ECO
+---------------------
+
+The pilot level qualifier was added after release 1.2 as an ECO on the
+release's routed top, so that the partitions' layouts and views stay those of
+release 1.2. The top's RTL in the repository is the changed RTL. Its start
+database is release 1.2's routed top, built by ``make start`` from the
+release's own commit ``3e6cb39`` at 14 threads, which gives run 25's layout
+exactly. The stages that follow it are the spare cells above and the patch
+below, each in one OpenROAD session.
+
+The functional patch ``eco/cr1_patch.tcl`` adds the cells of the change and
+changes connections, each group commented with the RTL that it implements. It
+reads register outputs and ports of the start, and puts gates ahead of
+register data pins and one clock-gate enable, keeping each old net as one
+input. The 28 new registers take the names that synthesis gives the new RTL,
+and each is a scan flop on the clock net of the start register that it goes
+ahead of in that register's scan chain. The patch adds 113 cells.
+
+In the same session the start's cells and nets are marked do-not-touch, new
+cells go into free sites near the pins that they connect to, repair adds
+buffers and delay cells only (slew and capacitance, setup at SS and hold at FF
+to a margin of 10 ps), and global and detailed routing run incrementally. The
+fill under new cells is removed and the gaps are filled again. The sign-off
+configuration's ``[frozen]`` table holds placement, pins, pin order, outline
+and ports to the start.
 
 Size
 ----

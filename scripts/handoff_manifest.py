@@ -74,6 +74,9 @@ def digest(path):
     return total.hexdigest()
 
 
+RUN_WRITES = ("runs/signoff.csv",)
+
+
 def git(*args):
     return subprocess.run(["git", *args], cwd=PROJECT, capture_output=True, text=True, check=True).stdout.strip()
 
@@ -98,9 +101,13 @@ def verdict(path):
 def write_manifest(arguments):
     with open(os.path.join(arguments.out, SOURCES)) as stream:
         sources = json.load(stream)
+    # the sign-off record is written into the tree by the release run itself
     commit = git("rev-parse", "--short", "HEAD")
-    if git("status", "--porcelain", "--untracked-files=no"):
-        commit += " with uncommitted changes"
+    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
+    written = [name for name in changed if name in RUN_WRITES]
+    others = [name for name in changed if name not in RUN_WRITES]
+    if others:
+        commit += " with uncommitted changes to " + ", ".join(others)
     runs = signoff_runs([arguments.part_signoff, arguments.top_signoff])
 
     rows = []
@@ -136,6 +143,10 @@ def write_manifest(arguments):
             else:
                 continue
             rows.append([destination, kind, corner, mode, run, source, modified(path), commit, "", digest(path)])
+
+    for name in written:
+        rows.append([name, "written into the tree by the run", "", "", "signoff --record", "", modified(os.path.join(PROJECT, name)),
+                     commit, "", digest(os.path.join(PROJECT, name))])
 
     with open(os.path.join(arguments.out, "manifest.csv"), "w", newline="") as stream:
         writer = csv.writer(stream)

@@ -3,8 +3,16 @@ design = "designs/jc_top.json"
 
 [files]
 synth = "build/flow/jc_top/results/asap7/jc_top/base/1_2_yosys.v"
-odb = "build/flow/jc_top/results/asap7/jc_top/eco/6_final.odb"
-gds = "build/flow/jc_top/results/asap7/jc_top/eco/6_final.gds"
+odb = "build/flow/jc_top/results/asap7/jc_top/cr1/6_final.odb"
+gds = "build/flow/jc_top/results/asap7/jc_top/cr1/6_final.gds"
+
+# Change CR-1 is a patch on release 1.2's routed top, built from the release's own commit. The
+# check counts neither added cells nor fill as placement changes, so the spare cells and the fill
+# that new cells replace need no except entry, and an entry that matches no change would fail.
+[frozen]
+start = "build/start/src/build/flow/jc_top/results/asap7/jc_top/eco/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline", "ports"]
+reason = "the pilot level qualifier and the spare cells go into free sites of release 1.2's routed top, and no start cell moves"
 
 [[mode]]
 name = "func"
