@@ -9,36 +9,97 @@ chip must provide, what it receives and what the hand-off views contain. The
 port timing at cycle level and the register map are those of the interface
 document.
 
-The notes describe release 1.2, which run 25 built with ``make release`` from
-a clean clone of commit ``3e6cb39``. Both levels passed
-their whole sign-off runs in run 25, and ``signoff run --release`` passed at
-both levels on the same build. The project's flat timing, its clock report and
-every hand-off check passed as well, and the make ended without an error. Each
-figure below names the run that gave it.
+The notes describe release 1.3, which is release 1.2 with change CR-1, a pilot
+level qualifier, taken as an ECO on release 1.2's routed top. Release 1.2 was
+built by run 25 with ``make release`` from a clean clone of commit
+``3e6cb39``. Both levels passed their whole sign-off runs in run 25, and
+``signoff run --release`` passed at both levels on the same build. The
+project's flat timing, its clock report and every hand-off check passed as
+well, and the make ended without an error. Each figure below names the run
+that gave it.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 treats a pilot group whose level is below a programmable minimum
+as an invalid group, so that the loop coasts through a pilot fade instead of
+following its noise. The level and its scale are those of the specification,
+Pilot level qualifier. The change is seen at two registers (interface
+document, Register map):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 30 40
+
+   * - Register
+     - Bits
+     - Release 1.2
+     - Release 1.3
+   * - LOP_LIMIT (0x00F)
+     - [15:8]
+     - Reserved. Reads 0, and writes are ignored.
+     - ``pilot_min``, read and write, reset 0
+   * - STATUS (0x002)
+     - [4]
+     - Reads 0.
+     - ``pilot_low``, read only, reset 0
+
+LOP_LIMIT[15:8] is no longer ignored, so software must write it as 0 to keep
+release 1.2's behaviour. With ``pilot_min`` 0 no group is ever low. Bits
+[31:16] still read 0. STATUS ``pilot_low`` is set by a low pilot group and
+cleared by the load of the next apply. It reaches STATUS through the status
+handshake, like the other bits that the core returns (interface document,
+Status return).
+
+The partition was not rebuilt. Its layout and its GDS, LEF and Liberty views
+are those of release 1.2, unchanged, and the release run compares them with
+run 25's by script (``make start-check``).
+
+The top keeps release 1.2's ports, pins, pin order and outline, which the
+frozen check of its sign-off holds to release 1.2's routed top. The change's
+cells are placed in free sites of that layout (specification, Change CR-1 as
+an ECO). The top also gains 304 spare cells in 19 clusters for a metal-only
+fix (specification, Spare cells). Its netlist, SPEF and GDS, its own LEF and
+Liberty views and its resolved constraints are therefore new.
+
+Release 1.2 is still built from its own commit::
+
+   git checkout 3e6cb39
+   make release THREADS=14
+
+The thread count must be 14, because the placement repeats run 25's only at
+the count that built it. The ``make release`` of release 1.3 builds release
+1.2's top from that commit itself, so the commit must be present in the
+checkout.
+
+Sign-off
+--------
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Sign-off
+   * - Sign-off, release 1.2 (run 25)
      - Setup, SS
      - Hold, FF
-   * - ``jc_top`` (run 25)
+   * - ``jc_top``
      - +35.5 ps
      - +18.2 ps
-   * - ``jc_subcarrier`` (run 25)
+   * - ``jc_subcarrier``
      - +26.1 ps
      - +8.5 ps
 
-The top's worst setup path runs from the ``div_sync`` input to
+In release 1.2 the top's worst setup path runs from the ``div_sync`` input to
 ``u_divider.sync_1``. Its worst hold path at FF runs between two of its own
 registers (``u_handoff.est_phase[0]`` to
 ``u_delay_line.partition_data[103]``). The worst hold path that ends on an
 SRAM (``u_sram1``, +19.8 ps) rests on the SRAM's typical-only model, so that
-slack is an estimate. The partition's worst setup path at SS is its
-``clk_d2_out`` window (see Clocks). The project's flat timing of run 25, which
-times both routed levels together, gives +38.7 ps of setup at SS and +8.5 ps
-of hold at FF.
+slack is an estimate. The partition's figures are those of the layout that
+release 1.3 keeps, and its worst setup path at SS is its ``clk_d2_out`` window
+(see Clocks). The project's flat timing of release 1.2 (run 25), which times
+both routed levels together, gives +38.7 ps of setup at SS and +8.5 ps of hold
+at FF. Release 1.3's figures are in the README and the release run's record
+once the release run ends.
 
 Pins
 ----
@@ -51,7 +112,8 @@ the west strip. The partition has its inputs and its scan outputs on the west
 edge and drives its lane word and ``clk_d2_out`` on the east edge, all on M4.
 
 The tables are written by ``make pin-maps`` from the routed databases. Written
-again from run 25's databases, they came out unchanged.
+again from run 25's databases, they came out unchanged. Release 1.3 keeps
+every pin of both levels, so the tables hold for it as well.
 
 .. include:: pins_jc_top.rst
 
@@ -78,7 +140,7 @@ Clocks
      - The chip control clock, asynchronous to ``clk_core``. Replaced inside
        the block by ``clk_core`` in ``shift`` mode.
 
-The pin places are those of run 25's hand-off LEF.
+The pin places are those of run 25's hand-off LEF, which release 1.3 keeps.
 
 The block makes ``clk_d4`` and ``clk_d2`` itself and drives no clock out.
 Inside, each partition receives ``clk_core`` on its west pin and returns its
@@ -98,7 +160,7 @@ registers must therefore be timed against these arrivals:
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Mean arrival at the top's registers (run 25, sign-off)
+   * - Mean arrival at the top's registers, release 1.2 (run 25, sign-off)
      - SS
      - TT
      - FF
@@ -124,14 +186,14 @@ registers must therefore be timed against these arrivals:
      - 140.0 ps
 
 The insertion across the hierarchy, from the corner pin to every register of
-the top and of the four partitions, is that of the flat clock report of
-run 25:
+the top and of the four partitions, is that of the flat clock report of release
+1.2 (run 25):
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Flat insertion (run 25)
+   * - Flat insertion, release 1.2 (run 25)
      - SS
      - FF
      - Limit
@@ -159,20 +221,21 @@ run 25:
 The partition expects one ``clk_core`` arrival at the four partition pins and
 adds its own tree behind the pin. In its own sign-off (run 25) the mean
 register arrival is 233.0 ps after the pin at SS and 146.9 ps at FF. Its timing
-views of run 25 carry clock tree paths from 79.1 to 231.9 ps at SS and from
-62.9 to 157.9 ps at FF.
+views of run 25, which release 1.3 ships unchanged, carry clock tree paths from
+79.1 to 231.9 ps at SS and from 62.9 to 157.9 ps at FF.
 
 Each divider flop is clocked from an early tap of the ``clk_core`` tree, so
 that the divided clock reaches its registers when ``clk_core`` reaches the
-registers it crosses with. The flat clock report of run 25 gives each flop's
-offset from the mean ``clk_core`` arrival at the registers of its level, and
-the mean skew of its crossing pairs, which must stay within 20 ps either way:
+registers it crosses with. The flat clock report of release 1.2 (run 25)
+gives each flop's offset from the mean ``clk_core`` arrival at the registers of
+its level, and the mean skew of its crossing pairs, which must stay within
+20 ps either way:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Divider flop (run 25)
+   * - Divider flop, release 1.2 (run 25)
      - Offset, SS and FF
      - Mean pair skew, SS and FF
      - Worst pair, SS and FF
@@ -186,8 +249,9 @@ the mean skew of its crossing pairs, which must stay within 20 ps either way:
      - 25.1 and 17.7 ps
 
 The worst pair of ``clk_d4`` is on its crossing to ``clk_core`` (26.2 and
-23.7 ps the other way). Every ratio-crossing pair is within the 60 ps limit at
-both corners.
+23.7 ps the other way). In release 1.2 every ratio-crossing pair is within the
+60 ps limit at both corners. Release 1.3's clock figures are in the README and
+the release run's record once the release run ends.
 
 Equalizer phase
 ---------------
@@ -224,7 +288,7 @@ dividers have no reset and are phased only by ``div_sync``.
    reset the block asks the ring side for the held configuration by itself. Its
    reset values leave the lanes disabled.
 4. Write the ratios, offsets, loop gains, preset frequency, timing scale,
-   loss-of-pilot limit and CONTROL enable, then write APPLY.
+   loss-of-pilot limit, ``pilot_min`` and CONTROL enable, then write APPLY.
 5. Poll STATUS until apply_busy is 0 and config_valid is 1. The lanes carry
    data from then on, and the phase words follow once acquiring is 0.
 
@@ -292,14 +356,15 @@ are those of the specification, Clock plan: inputs 350 ps and -35 ps, lane
 outputs 600 ps and -65 ps.
 
 The project's flat timing compares every partition port with its budget on
-the flat paths, counting from the partition's mean register clock. In run 25
-every port is within its budget at both corners (``u_sc0`` to ``u_sc3``):
+the flat paths, counting from the partition's mean register clock. In release
+1.2 (run 25) every port is within its budget at both corners (``u_sc0`` to
+``u_sc3``):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Flat timing, ``func`` (run 25)
+   * - Flat timing, ``func``, release 1.2 (run 25)
      - SS
      - FF
      - Budget
@@ -321,20 +386,23 @@ every port is within its budget at both corners (``u_sc0`` to ``u_sc3``):
      - at most 65 ps
 
 The lane hold need is how long the top's lane registers need a lane word held
-after the partition's mean register clock. The latest inputs at SS are
-``sample_valid`` and ``est_strobe``. At FF the latest input of every partition
-is ``div_sync``, and its earliest arrival at SS and FF is no lower than
-93.8 ps. The flat timing report names only the worst port, so the ``div_sync``
-figures come from a flat session of their own on the same netlists,
-parasitics and constraints. ``make divider-paths`` reports its latest path
-into each partition.
+after the partition's mean register clock. In run 25 the latest inputs at SS
+are ``sample_valid`` and ``est_strobe``. At FF the latest input of every
+partition is ``div_sync``, and its earliest arrival at SS and FF is no lower
+than 93.8 ps. The flat timing report names only the worst port, so the
+``div_sync`` figures come from a flat session of their own on the same
+netlists, parasitics and constraints. ``make divider-paths`` reports its
+latest path into each partition.
 
-``div_sync`` is registered once at the top in ``u_divider.sync_1`` and reaches the four partition pins through an inverter at the flop, a
-BUFx12f (``div_sync_drive``) beside it and a BUFx12f (``div_sync_fanout``) in
-the channel west of the partitions. At SS in run 25 the flop's clock arrives
-at 455.9 ps, and the path to ``u_sc3`` takes 73.9 ps from clock to output,
-21.9 ps in the inverter, 22.2 ps in ``div_sync_drive`` and 88.1 ps in
-``div_sync_fanout`` with its channel wire.
+``div_sync`` is registered once at the top in ``u_divider.sync_1`` and
+reaches the four partition pins through an inverter at the flop, a BUFx12f
+(``div_sync_drive``) beside it and a BUFx12f (``div_sync_fanout``) in the
+channel west of the partitions. At SS in release 1.2 (run 25) the flop's clock
+arrives at 455.9 ps, and the path to ``u_sc3`` takes 73.9 ps from clock to
+output, 21.9 ps in the inverter, 22.2 ps in ``div_sync_drive`` and 88.1 ps in
+``div_sync_fanout`` with its channel wire. Release 1.3's flat timing and
+``div_sync`` figures are in the README and the release run's record once the
+release run ends.
 
 Scan
 ----
@@ -352,7 +420,7 @@ has only an inverted output, so some chains invert.
 
    * - Chains
      - Flops
-     - Length
+     - Length, release 1.2 (run 25)
      - Notes
    * - 0 to 15
      - partition k on ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``
@@ -375,9 +443,15 @@ has only an inverted output, so some chains invert.
      - 516
      - three lockup latches between the lanes
 
-The lengths are those of the scan shift simulation on the routed top of run 25
-with its routed partitions, which shifted every chain and passed. The top's
-14 reset synchronizer flops have an asynchronous reset and are on no chain.
+The lengths are those of the scan shift simulation on the routed top of
+release 1.2 (run 25) with its routed partitions, which shifted every chain and
+passed. The top's 14 reset synchronizer flops have an asynchronous reset and
+are on no chain, and neither are the spare flops, which have no scan input.
+Chains 0 to 15 are those of the partition that release 1.3 keeps. The 28
+registers of change CR-1 are scan flops inserted in the top's chains, so
+release 1.3's top chains are longer than those above and their inversion can
+differ. Their lengths are in the README and the release run's record once the
+release run ends.
 
 Ring addressing
 ---------------
@@ -457,7 +531,7 @@ and the partition's abstract, so the top's power and IR figures are estimates.
      - Share
      - VDD
      - VSS
-   * - Top (run 25, estimate)
+   * - Top, release 1.2 (run 25, estimate)
      - 1.5%
      - 1.30%
      - 1.25%
@@ -465,19 +539,20 @@ and the partition's abstract, so the top's power and IR figures are estimates.
      - 1.0%
      - 0.38%
      - 0.40%
-   * - Sum (estimate)
+   * - Sum, release 1.2 (estimate)
      - 2.5%
      - 1.68%
      - 1.65%
 
-The top's worst drops in run 25 are 9.10 mV on VDD, at a filler cell at
-(30.8, 61.8) um, and 8.74 mV on VSS at ``u_sram0``. Under the sustained
-workload the sign-off power check of run 25 gives 90.96 mW at TT (estimate).
-Of this, 83.82 mW is counted in the macros and 7.14 mW in the top's own cells.
-In the macros each of the four partitions counts with the 12.41 mW of the
-partition's own sign-off in run 25, and the four SRAMs count with the
-remaining 34.17 mW, which is 22.17 mW of Liberty power and the 3 mW added for
-each SRAM.
+The top's worst drops in release 1.2 (run 25) are 9.10 mV on VDD, at a filler
+cell at (30.8, 61.8) um, and 8.74 mV on VSS at ``u_sram0``. Under the
+sustained workload the sign-off power check of release 1.2 (run 25) gives
+90.96 mW at TT (estimate). Of this, 83.82 mW is counted in the macros and
+7.14 mW in the top's own cells. In the macros each of the four partitions
+counts with the 12.41 mW of the partition's own sign-off in run 25, and the
+four SRAMs count with the remaining 34.17 mW, which is 22.17 mW of Liberty
+power and the 3 mW added for each SRAM. Release 1.3's IR and power figures are
+in the README and the release run's record once the release run ends.
 
 Hand-off views
 --------------
@@ -486,11 +561,13 @@ Hand-off views
 writes the top's LEF and Liberty and the resolved constraints of both levels,
 checks every view with one report each under ``checks``, and writes a manifest
 (``manifest.csv``) with the source, run, commit and checksum of each file. The
-manifest is written even when a check fails. The manifest of run 25 lists
-39 files, and its commit column reads ``3e6cb39 with uncommitted changes``
-for every one of them. The only change in the clone is the sign-off record
-(``runs/signoff.csv``) that the sign-off runs with ``--record`` had written, so
-the layouts and views are those of ``3e6cb39``.
+manifest is written even when a check fails. Release 1.2's manifest (run 25)
+lists 39 files, and its commit column reads ``3e6cb39 with uncommitted
+changes`` for every one of them. The only change in the clone is the sign-off
+record (``runs/signoff.csv``) that the sign-off runs with ``--record`` had
+written, so the layouts and views are those of ``3e6cb39``. From release 1.3
+the manifest lists that record as a file written by the run, and the commit
+column names any other tracked file that differs from the commit.
 
 .. list-table::
    :header-rows: 1
@@ -549,12 +626,15 @@ slack at every port must agree with the original constraints within 0.1 ps.
 ``tests/run_resolved_sdc_case.sh`` shows the check failing on a changed input
 delay and on a file that sources the sign-off SDC procedures.
 
-In the hand-off of run 25 every check passes: both LEF checks, the five
-Liberty checks (the partition at SS, FF and TT, the top at SS and FF) and the
-four resolved constraint checks. The largest difference between a view and
-its routed netlist is 0.030 ps on the partition, at the clock-to-output of
+In the hand-off of release 1.2 (run 25) every check passes: both LEF checks,
+the five Liberty checks (the partition at SS, FF and TT, the top at SS and FF)
+and the four resolved constraint checks. The largest difference between a view
+and its routed netlist is 0.030 ps on the partition, at the clock-to-output of
 ``clk_d2_out``, and 0.152 ps on the top, at the clock-to-output of
 ``scan_out[7]``. Setup, hold and clock tree paths agree to within 0.001 ps.
+Release 1.3's hand-off figures are in the README and the release run's record
+once the release run ends.
+
 The partition's lane clock-to-output, which the views of release 1.0 gave up
 to 10.5 ps early at SS, now agrees with the routed netlist. The partition's
 tree stage fixes each port buffer at the free site nearest its pin, and each
@@ -576,8 +656,8 @@ is nearest the mean at SS. How far this moves the port slacks at FF was not
 measured in run 25. The pin names are those of the routed netlist, and the
 files must be written again after any change to it.
 
-On the routed netlists of run 25 all four resolved files pass their check,
-with every port slack unchanged to 0.0001 ps.
+On the routed netlists of release 1.2 (run 25) all four resolved files pass
+their check, with every port slack unchanged to 0.0001 ps.
 
 Left out of the views
 ~~~~~~~~~~~~~~~~~~~~~

@@ -96,19 +96,37 @@ PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog,
 KLayout and Python 3.11 with pytest.
 
-Other targets: `make release` builds and signs off a release in one make (below). `make signoff` rebuilds both levels to GDS, runs the whole
+Other targets: `make signoff` builds both levels to GDS, runs the whole
 sign-off on each and the project's own checks (flat timing, clock report,
 floorplan figures, scan shift simulation, four-state check, and each own
-check's bad case). `make own-checks` runs those checks alone (each is also a target of its own) on the outputs
-of the last sign-off runs. `SIGNOFF_FLAGS=--record` makes the sign-off runs
-write the record. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of
-both levels into `build/handoff` and checks each view. `make release` runs `make signoff` with the records written, then `make handoff`, then `signoff run --release` at both levels into `build/signoff/part_release` and `top_release`. Stage targets:
-`place-part`, `cts-part`, `grt-part`, `route-part`, `eco-part` (timing repair
-on the routed database), `final-part`, `views-part` (LEF and Liberty at each
-corner, each written in its own session), and `place-top` to `final-top` in
-the same steps. `make pictures` draws both routed layouts into `runs/`, and
-`make pin-maps` writes the pin tables of the integration notes.
-`build/` holds every result and is never committed.
+check's bad case). `make own-checks` runs those checks alone (each is also a
+target of its own) on the outputs of the last sign-off runs.
+`SIGNOFF_FLAGS=--record` makes the sign-off runs write the record. `make
+handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into
+`build/handoff` and checks each view. `make release` runs, in order, `make
+start-check`, `make vectors-release`, `make signoff` with the records written,
+the spare-cell report, `make handoff`, and `signoff run --release` at both
+levels into `build/signoff/part_release` and `top_release`.
+
+The partition's stages are `place-part`, `cts-part`, `grt-part`, `route-part`,
+`eco-part` (timing repair on the routed database), `final-part` and
+`views-part` (LEF and Liberty at each corner, each written in its own session),
+always at 14 threads. The top is built as release 1.2 plus change CR-1:
+`make start` builds release 1.2's routed top from its own commit `3e6cb39` at
+14 threads, whatever THREADS says, with the partition built here, and fails
+with a message when that commit is not in the checkout. `make start-check`
+compares the start and the partition with run 25's layouts
+(`runs/release_1_2_layout.json`, written by `scripts/layout_digest.py`).
+`spares-top` adds the spare cells, `cr1-top` applies the patch
+`eco/cr1_patch.tcl` with its repair and routing in one session, and
+`final-top` writes the final report and the merged GDS. `make vectors-release`
+shows that the eleven earlier bench runs expect what release 1.2's expected.
+`make pictures` draws both routed layouts into `runs/`, and `make pin-maps`
+writes the pin tables of the integration notes. `build/` holds every result and
+is never committed.
+
+Release 1.2 itself is still built from its commit: `git checkout 3e6cb39` and
+`make release THREADS=14`.
 
 ## Layout of the repository
 
