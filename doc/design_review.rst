@@ -275,6 +275,16 @@ control draw, a mutant of the gearbox's buffer load is proved equivalent and one
 of its pending-register load enable is set aside by the mutant run's own rules,
 and both are redrawn.
 
+For change CR-1 the mutant run was repeated at both levels on the twelve-run
+bench, with the same draws (top 29 of 30 and 20 of 20, partition 30 of 30 and
+20 of 20), and once more on the top with ``--seed 2``, a draw of its own. That
+draw first let a mutant of the new logic survive (the ring reset not reaching
+the shadow ``pilot_min``), and the pilot_fade run now ends with a ring reset and
+LOP_LIMIT reads that catch it. It still leaves 26 of 30 and 19 of 20, with
+survivors in logic older than the change: a valid-line constant, the CORDIC's
+``phase[0]``, a phase interpolator reset, the gearbox, and the status edge
+detect of ``jc_ring_node``. They have no better test yet.
+
 Two mutants are caught only by the scan_capture run, which runs the block with
 the test clock multiplexers passing ``clk_core``. The test select of
 ``jc_clock_mux`` stuck at 0 survives the ten functional runs. The lane reset
