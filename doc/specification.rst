@@ -1264,12 +1264,17 @@ and each is a scan flop on the clock net of the start register that it goes
 ahead of in that register's scan chain. The patch adds 113 cells.
 
 In the same session the start's cells and nets are marked do-not-touch, new
-cells go into free sites near the pins that they connect to, repair adds
+cells go into free sites near the pins that they connect to, and repair adds
 buffers and delay cells only (slew and capacitance, setup at SS and hold at FF
-to a margin of 10 ps), and global and detailed routing run incrementally. The
-fill under new cells is removed and the gaps are filled again. The sign-off
+to a margin of 10 ps). The fill under new cells is removed and the gaps are
+filled again. Global routing runs incrementally. The detailed router then
+routes every signal net again on those guides, because with the other wires
+left in place it stopped at 229 violations beside the new cells (run record
+"Change CR-1 as an ECO"). Placement is therefore the start's, but the wires of
+nets that the change does not touch can differ from release 1.2's. The sign-off
 configuration's ``[frozen]`` table holds placement, pins, pin order, outline
-and ports to the start.
+and ports to the start, and its nets_rerouted figure counts the nets whose
+wires changed.
 
 Size
 ----

@@ -88,3 +88,69 @@ nets_rerouted 11071. The patch had tied its gates straight to the ring ports.
 It now reads each port behind the buffer that drives the port's logic in the
 start (``eco_port_net``), and stops if a port has no such buffer. The record
 figures move with the change and are written again by the release run.
+
+Release run 26
+--------------
+
+A clean clone of commit ``e744527`` was built with ``make release THREADS=14``
+from 20:40:12 UTC (in ``/var/cache/jc_release14``). A
+second ``make release THREADS=6`` ran from 21:57 UTC in the working build,
+whose partition and start had been copied from run 25's build and whose
+spare and patch stages had been built there by the same scripts. ``make
+start-check`` then showed both equal to run 25 in every figure, so the
+working build holds exactly the layouts that the clean build makes.
+
+.. code-block:: text
+
+   jc_top: 11 figures, 0 differ
+   jc_subcarrier: 15 figures, 0 differ
+   layout check against runs/release_1_2_layout.json: PASS
+   all 11 runs of release 3e6cb39 equal
+   SIGNOFF PASS jc_subcarrier: 27 passed
+   SIGNOFF PASS jc_top: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 25 (release 1.2)
+     - Run 26 (release 1.3)
+   * - Top setup, SS
+     - +35.5 ps
+     - +30.5 ps (``u_sram1.u_macro/raddr_in[5]``)
+   * - Top hold
+     - +17.0 ps (shift, TT)
+     - +8.1 ps (FF, ``u_ring_node.held_pilot_min[7]``)
+   * - Partition setup and hold
+     - +24.4 ps, +8.5 ps
+     - +24.4 ps, +8.5 ps (same layout, twelve-run bench)
+   * - Top power, IR VDD and VSS
+     - 90.96 mW, 1.30%, 1.25%
+     - 90.97 mW, 1.30%, 1.25%
+   * - frozen
+     - not run
+     - added 430, removed 0, resized 0, moved 0, rerouted 10,963 nets
+   * - Worst clk_d4 to clk_core pair, FF
+     - 45.1 ps
+     - 52.3 ps (``u_cordic.low_group`` to ``u_config.pilot_low``)
+
+The new worst top hold endpoint and the new worst crossing pair are both
+registers of the change. ``held_pilot_min`` takes ``shadow_pilot_min`` across
+two gated ring clocks, repaired to the session's 10 ps target, which read
+pessimistically with both corners loaded. ``pilot_low`` sits on the latest
+``clk_core`` leaf of the configuration unit. Both pass, and neither was moved
+to gain margin.
+
+At 23:03 UTC the clean build had passed everything above, the own checks and
+the hand-off checks, and was running the release bars. The working build had
+passed the partition's ``signoff run --release`` (SIGNOFF PASS, 28 checks) and
+was running the top's. The machine then stopped, and both builds and their
+logs under ``/var/cache`` were lost, so neither run has an end time or release
+verdicts for the top. Run 27 repeats the clean ``make release``.
+
+The hand-off manifest of run 26 named its commit as "e744527 with uncommitted
+changes to uns/signoff.csv": the script stripped the leading space of git's
+first status line and then cut three characters from it, so the record file
+that the run writes was not known as the run's own. The script now reads git's
+status lines unstripped.

@@ -322,3 +322,23 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      -
      - Divider clock path, "Release run 25"
+   * - 26t
+     - jc_top, change CR-1 and spare cells on run 25's routed top, patch routed with the other wires in place
+     - detailed route
+     - -
+     - -
+     - -
+     -
+     - 229 router violations left
+     -
+     - Change CR-1 as an ECO, "Routing the patch"
+   * - 26
+     - both, release 1.3: change CR-1 and 304 spare cells on release 1.2's routed top by ``make release``
+     - whole sign-off; machine stopped during ``--release``
+     - partition +24.4, top +30.5
+     - 0
+     - partition +8.5, top +8.1
+     -
+     - 0
+     - top 3,290 um2
+     - Change CR-1 as an ECO, "Release run 26"

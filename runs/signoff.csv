@@ -19,16 +19,16 @@ jc_top,bench_cycles,4000
 jc_top,bench_samples_per_cycle,16
 jc_top,bench_window_end_ns,3800
 jc_top,bench_window_start_ns,1000
-jc_top,cell_area_um2,3234.05
+jc_top,cell_area_um2,3289.98
 jc_top,core_area_um2,33326.3
 jc_top,die_area_um2,34168.6
-jc_top,excepted_endpoints,486
+jc_top,excepted_endpoints,504
 jc_top,exceptions,16
-jc_top,hold_slack_ns,0.016987
+jc_top,hold_slack_ns,0.008073
 jc_top,max_delays_ns,1
 jc_top,period_ns,1
-jc_top,power_mw,90.9596
-jc_top,setup_slack_ns,0.035534
-jc_top,synth_cells,18910
-jc_top,timed_endpoints,11900
-jc_top,wire_length_um,126614
+jc_top,power_mw,90.9704
+jc_top,setup_slack_ns,0.030521
+jc_top,synth_cells,18849
+jc_top,timed_endpoints,12012
+jc_top,wire_length_um,129871

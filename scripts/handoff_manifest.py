@@ -103,7 +103,11 @@ def write_manifest(arguments):
         sources = json.load(stream)
     # the sign-off record is written into the tree by the release run itself
     commit = git("rev-parse", "--short", "HEAD")
-    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
+    # Porcelain lines are "XY path"; the status letters may start with a
+    # space, so the output is split per line without stripping it first.
+    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=PROJECT,
+                            capture_output=True, text=True, check=True).stdout
+    changed = [line[3:] for line in status.splitlines() if line.strip()]
     written = [name for name in changed if name in RUN_WRITES]
     others = [name for name in changed if name not in RUN_WRITES]
     if others:

@@ -17,46 +17,61 @@ The routed top: SRAM block and estimator in the west strip, the four
 partitions stacked on the east side, lane registers along the east edge. The
 routed pictures are `runs/*_routed.png`, the placement pictures with the units
 told apart `runs/*_placement.png` (keys in `runs/*_placement.txt`) and the
-global-route congestion `runs/*_congestion.png`, all from run 25 by `make pictures`.
+global-route congestion `runs/*_congestion.png`. `runs/jc_top_cr1.png` marks
+the cells of change CR-1 and the spare clusters. The top's pictures are from
+run 26 and the partition's and the congestion picture from run 25, whose
+layouts run 26 keeps, all by `make pictures`.
 
 ## Status
 
-Release 1.2 is signed off. It is run 25, a clean checkout of commit `3e6cb39`
-built with `make release THREADS=14` (13:07 to 14:35 UTC, run record "Divider
-clock path", section "Release run 25"). Both levels end their whole sign-off
-runs and `signoff run --release` in SIGNOFF PASS, and the own flat timing,
-clock report, floorplan figures, four-state check, scan shift of every chain,
-every bad case and every hand-off check pass. `signoff/pending` is empty. RTL
-is frozen at `9060ca5`. Later commits change documents, run records and the
-`make divider-paths` report only.
+Release 1.3 is not yet signed off by one whole run. It is release 1.2 with
+change CR-1 (the pilot level qualifier, `LOP_LIMIT[15:8]` `pilot_min` and
+`STATUS[4]` `pilot_low`) taken as an ECO on release 1.2's routed top, and with
+304 spare cells at the top. Run 26, a clean checkout of commit `e744527` built
+with `make release THREADS=14` from 20:40:12 UTC (run record "Change CR-1 as an
+ECO", section "Release run 26"), passed `make start-check` (the start, release
+1.2's routed top built from its commit `3e6cb39`, and the partition equal run
+25's layouts in every figure, the partition's GDS, LEF and Liberty views among
+them), ended both levels' whole sign-off runs in SIGNOFF PASS, and passed the
+own flat timing, clock report, floorplan figures, four-state check, scan shift
+of every chain, every bad case and the hand-off checks. The machine stopped
+while its `signoff run --release` bars were running, so their verdicts and the
+run's end time are lost. Run 27 repeats the whole `make release`.
+`signoff/pending` is empty.
 
-Release 1.2 fixes two paths at the partitions' edge. The top's lane clock is
-one stage of four BUFx24 buffers per lane strip instead of the tree builder's
-tree, the partition's `clk_d2_out` port buffer is a BUFx12f, the `clk_d2_out`
-window is 40 ps before to 20 ps after the mean register clock, and the
-partition's minimum input delay is -35 ps. The partition divider flops' mean
-pair skew went from +40.7 to +42.1 ps (SS) in run 22 to +7.2 to +7.8 ps, and
-the lane hold need from 69.7 to 37.0 ps at SS. The top also places the
-`div_sync` path to the four partitions by script (an inverter at the flop and
-two BUFx12f), which took `u_sc3`'s `div_sync` input from 354.0 ps in run 24 to
-267.7 ps against its 350 ps budget. `make release` runs the sign-off with
-records, every own check, the hand-off and the release bars in one make.
+The patch (`eco/cr1_patch.tcl`) adds 113 cells, 28 of them scan flops placed in
+the chains, and its repair 13 buffers. The `frozen` check holds placement,
+pins, pin order, outline and ports to the start:
 
-| Target | Limit | Measured (run 25) | Source |
+| cells_added | cells_removed | cells_resized | cells_moved | nets_rerouted |
+|---|---|---|---|---|
+| 430 | 0 | 0 | 0 | 10,963 |
+
+No start cell moved and none was removed. The check counts neither fill nor
+decap cells, so the fill under new cells needs no entry. nets_rerouted is not
+0, because OpenROAD's detailed router, with the wires of the other nets left in
+place, stopped at 229 violations beside the new cells. The ECO session
+therefore routes every signal net again on the guides of its incremental global
+route, and 10,963 of the top's nets come out with other wires than release
+1.2's. Every sign-off check passes on those wires. The partition keeps release
+1.2's layout and views, and the partition carries no spare cells, which would
+need a partition rebuild. That stays open.
+
+| Target | Limit | Measured (run 26) | Source |
 |---|---|---|---|
 | Throughput | 16 samples per core cycle | 16 | sign-off bench, workload test |
 | Pilot pin to partition port | at most 9 clk_d4 cycles | 8.25 (33 core cycles) | specification, Latency |
 | Partition cells (estimate 24,000) | at most 72,000 | 21,135 synthesized, 20,090 without buffers and ties | sign-off size |
-| Top's own cells (estimate 14,000) | at most 42,000 | 18,910 synthesized, 17,961 without buffers and ties | sign-off size |
-| Setup at SS, TT and FF, extracted | 0 ps | partition +24.4 ps (TT, the `clk_d2_out` window), top +35.5 ps (SS) | sign-off slack |
-| Hold at SS, TT and FF, extracted | 0 ps | partition +8.5 ps (FF), top +17.0 ps (shift, TT) | sign-off slack |
-| Flat timing, SS and FF, both modes | 0 ps | setup +38.7 ps, hold +8.5 ps | own flat timing |
-| Partition port budgets in flat timing | input 350 ps, input min -35 ps, output hold 65 ps | input 294.5 ps (SS), input min -10.4 ps (FF), output hold 37.0 ps (SS) | own flat timing |
-| clk_core insertion from the corner pin | 595 ps | 480.3 ps SS, 313.2 ps FF | own clock report |
-| Divided clock insertion | 714 ps | clk_d4 431.0 ps, clk_d2 476.5 ps (SS) | own clock report |
-| Skew per domain across the hierarchy | 100 ps | clk_core 51.1 ps, clk_d4 24.3 ps, clk_d2 10.4 ps (SS) | own clock report |
-| Skew at ratio-crossing pairs, SS and FF | 60 ps | 45.1 ps (clk_d4 to clk_core, FF), 25.1 ps (clk_core to clk_d2, SS) | own clock report |
-| Mean pair skew of each divider, SS and FF | 20 ps either way | -13.9 to +10.9 ps | own clock report |
+| Top's own cells (estimate 14,000) | at most 42,000 | 18,849 synthesized, 17,895 without buffers and ties (resynthesized with CR-1) | sign-off size |
+| Setup at SS, TT and FF, extracted | 0 ps | partition +24.4 ps (TT, the `clk_d2_out` window), top +30.5 ps (SS) | sign-off slack |
+| Hold at SS, TT and FF, extracted | 0 ps | partition +8.5 ps (FF), top +8.1 ps (FF, `u_ring_node.held_pilot_min[7]`) | sign-off slack |
+| Flat timing, SS and FF, both modes | 0 ps | setup +30.5 ps, hold +8.1 ps | own flat timing |
+| Partition port budgets in flat timing | input 350 ps, input min -35 ps, output hold 65 ps | input 298.6 ps (SS), input min -9.9 ps (FF), output hold 37.0 ps (SS) | own flat timing |
+| clk_core insertion from the corner pin | 595 ps | 481.3 ps SS, 314.8 ps FF | own clock report |
+| Divided clock insertion | 714 ps | clk_d4 433.6 ps, clk_d2 476.2 ps (SS) | own clock report |
+| Skew per domain across the hierarchy | 100 ps | clk_core 51.7 ps, clk_d4 27.0 ps, clk_d2 10.2 ps (SS) | own clock report |
+| Skew at ratio-crossing pairs, SS and FF | 60 ps | 52.3 ps (clk_d4 to clk_core, FF, the new `low_group` to `pilot_low`), 25.1 ps (clk_core to clk_d2, SS) | own clock report |
+| Mean pair skew of each divider, SS and FF | 20 ps either way | -14.4 to +10.9 ps | own clock report |
 | Die area (goals) | partition 5,200 um2, top 34,250 um2 | 5,187.3 and 34,169 um2 | sign-off goals |
 | Partition utilization | 58% | 58.3% of the core at the floorplan, 63.0% routed | floorplan figures |
 | Channels between partitions | at most 12 um | 4.0 um | floorplan figures |
@@ -66,7 +81,7 @@ records, every own check, the hand-off and the release bars in one make.
 | DRC, LVS | none beyond a stock block's markers | none at either level | sign-off drc and lvs |
 | Coverage | 90% lines and branches | partition 99.4% and 99.6%, top 99.6% and 99.7% | sign-off coverage |
 | Mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 | sign-off mutants |
-| Scan chains shift | every chain | 4 partition and 20 top chains pass | own scan shift simulation |
+| Scan chains shift | every chain | 4 partition and 20 top chains pass, the 28 new registers among them | own scan shift simulation |
 | Hand-off views | each checked | every LEF, Liberty and resolved SDC check passes | make handoff |
 
 The top's IR drop and power include each partition's power from its own
