@@ -74,7 +74,19 @@ def digest(path):
     return total.hexdigest()
 
 
-RUN_WRITES = ("runs/signoff.csv",)
+def recorded_files(paths):
+    """Files that the given sign-off runs wrote into the tree with --record.
+
+    Each run's report notes them in its record check ("... written to
+    runs/signoff.csv, not compared"); a run without --record notes none.
+    """
+    files = set()
+    for path in paths:
+        with open(os.path.join(path, "report.json")) as stream:
+            report = json.load(stream)
+        for note in report.get("checks", {}).get("record", {}).get("notes", []):
+            files.update(re.findall(r"written to (\S+?),? ", note + " "))
+    return files
 
 
 def git(*args):
@@ -108,8 +120,8 @@ def write_manifest(arguments):
     status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=PROJECT,
                             capture_output=True, text=True, check=True).stdout
     changed = [line[3:] for line in status.splitlines() if line.strip()]
-    written = [name for name in changed if name in RUN_WRITES]
-    others = [name for name in changed if name not in RUN_WRITES]
+    written = sorted(recorded_files([arguments.part_signoff, arguments.top_signoff]))
+    others = [name for name in changed if name not in written]
     if others:
         commit += " with uncommitted changes to " + ", ".join(others)
     runs = signoff_runs([arguments.part_signoff, arguments.top_signoff])
@@ -149,8 +161,9 @@ def write_manifest(arguments):
             rows.append([destination, kind, corner, mode, run, source, modified(path), commit, "", digest(path)])
 
     for name in written:
-        rows.append([name, "written into the tree by the run", "", "", "signoff --record", "", modified(os.path.join(PROJECT, name)),
-                     commit, "", digest(os.path.join(PROJECT, name))])
+        same = "differs from" if name in changed else "equals"
+        rows.append([name, f"written into the tree by the run, {same} the commit's", "", "", "signoff --record", "",
+                     modified(os.path.join(PROJECT, name)), commit, "", digest(os.path.join(PROJECT, name))])
 
     with open(os.path.join(arguments.out, "manifest.csv"), "w", newline="") as stream:
         writer = csv.writer(stream)
