@@ -79,13 +79,16 @@ Sign-off
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Sign-off, release 1.2 (run 25)
+   * - Sign-off
      - Setup, SS
      - Hold, FF
-   * - ``jc_top``
+   * - ``jc_top``, release 1.2 (run 25)
      - +35.5 ps
      - +18.2 ps
-   * - ``jc_subcarrier``
+   * - ``jc_top``, release 1.3 (run 27)
+     - +30.5 ps
+     - +8.1 ps
+   * - ``jc_subcarrier``, both releases (runs 25 and 27)
      - +26.1 ps
      - +8.5 ps
 
@@ -98,8 +101,14 @@ slack is an estimate. The partition's figures are those of the layout that
 release 1.3 keeps, and its worst setup path at SS is its ``clk_d2_out`` window
 (see Clocks). The project's flat timing of release 1.2 (run 25), which times
 both routed levels together, gives +38.7 ps of setup at SS and +8.5 ps of hold
-at FF. Release 1.3's figures are in the README and the release run's record
-once the release run ends.
+at FF.
+
+In release 1.3 (run 27) the top's worst setup path at SS runs from
+``u_config.offset[7]`` to ``u_sram1`` ``raddr_in[5]``, and its worst hold path
+at FF is a path of the change, from ``u_ring_node.shadow_pilot_min[7]`` to
+``u_ring_node.held_pilot_min[7]``. The flat timing of run 27 gives +30.5 ps of
+setup at SS and +8.1 ps of hold at FF, and the latest partition input arrives
+at 298.6 ps of its 350 ps budget (``u_sc3``).
 
 Pins
 ----
@@ -551,8 +560,9 @@ sustained workload the sign-off power check of release 1.2 (run 25) gives
 7.14 mW in the top's own cells. In the macros each of the four partitions
 counts with the 12.41 mW of the partition's own sign-off in run 25, and the
 four SRAMs count with the remaining 34.17 mW, which is 22.17 mW of Liberty
-power and the 3 mW added for each SRAM. Release 1.3's IR and power figures are
-in the README and the release run's record once the release run ends.
+power and the 3 mW added for each SRAM. In release 1.3 (run 27) the top's
+drops are 1.30% on VDD and 1.25% on VSS, and the sign-off power check gives
+90.97 mW at TT (estimate); the partition's figures are unchanged.
 
 Hand-off views
 --------------
@@ -565,9 +575,13 @@ manifest is written even when a check fails. Release 1.2's manifest (run 25)
 lists 39 files, and its commit column reads ``3e6cb39 with uncommitted
 changes`` for every one of them. The only change in the clone is the sign-off
 record (``runs/signoff.csv``) that the sign-off runs with ``--record`` had
-written, so the layouts and views are those of ``3e6cb39``. From release 1.3
-the manifest lists that record as a file written by the run, and the commit
-column names any other tracked file that differs from the commit.
+written, so the layouts and views are those of ``3e6cb39``. Release 1.3's
+manifest (run 27) lists 39 files, all of commit ``c5d7cd5``, since the record
+that the run wrote equalled the committed one. From commit ``513bcbc`` on, the
+manifest also lists each file that the run's sign-off runs wrote with
+``--record``, read from their reports, marked as equal to or different from
+the commit's, and the commit column names any other tracked file that differs
+from the commit.
 
 .. list-table::
    :header-rows: 1

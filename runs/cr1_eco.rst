@@ -154,3 +154,86 @@ changes to uns/signoff.csv": the script stripped the leading space of git's
 first status line and then cut three characters from it, so the record file
 that the run writes was not known as the run's own. The script now reads git's
 status lines unstripped.
+
+Release run 27
+--------------
+
+A clean clone of commit ``c5d7cd5`` (``/var/cache/jc_release27``, build
+folder empty) was built with ``make release THREADS=14`` from 23:31:47 to
+01:50:32 UTC, 2 h 19 min, and the make ended with exit status 0. The stage
+times below are the times at which each stage's last output was written, read
+from the files' modification times in the build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15
+
+   * - Stage
+     - Done (UTC)
+   * - partition synthesis
+     - 23:33:14
+   * - partition to its routed ECO rounds and GDS
+     - 00:04:25
+   * - partition timing views (SS, FF, TT)
+     - 00:06:41
+   * - start: release 1.2's top from ``3e6cb39``, synthesis
+     - 00:07:49
+   * - start: clock tree
+     - 00:13:05
+   * - start: detailed route
+     - 00:26:00
+   * - start: routed ECO rounds, fill and GDS; ``make start-check``
+     - 00:43:48
+   * - ``make vectors-release``
+     - 00:44:00
+   * - partition sign-off with ``--record``
+     - 00:47:33
+   * - spare stage (304 cells)
+     - 00:57:26
+   * - CR-1 ECO stage (patch, repair, routing)
+     - 01:10:11
+   * - fill and merged GDS of the ECO top
+     - 01:11:49
+   * - top resynthesis (``files.synth``)
+     - 01:13:11
+   * - top sign-off with ``--record``
+     - 01:19:39
+   * - own checks (flat timing to clock report; floorplan, four-state, scan and bad cases follow)
+     - 01:26:05
+   * - hand-off and its manifest
+     - 01:41:02
+   * - ``signoff run --release``, partition
+     - 01:44:20
+   * - ``signoff run --release``, top
+     - 01:50:29
+
+.. code-block:: text
+
+   jc_top: 11 figures, 0 differ
+   jc_subcarrier: 15 figures, 0 differ
+   layout check against runs/release_1_2_layout.json: PASS
+   SIGNOFF PASS jc_subcarrier: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jc_top: 30 passed; not applicable: antenna, rebuilt, faults, record
+   flat timing: PASS
+   clock report: PASS
+   floorplan figures: PASS
+   XCHECK PASS: known after reset with div_sync, unknown without it as expected
+   scan shift: PASS   (jc_subcarrier, 4 chains)
+   scan shift: PASS   (jc_top, 20 chains)
+   spare cells: 304 in 19 clusters, 1.23% of the top cells
+   manifest of 39 files: build/handoff/manifest.csv
+   SIGNOFF PASS jc_subcarrier: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jc_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure of run 26 that the table above gives came out the same in run
+27: the sign-off slacks, power and IR of both levels, the frozen counts (added
+430, removed 0, resized 0, moved 0, nets_rerouted 10,963), the flat timing and
+the clock report. ``make pictures`` on run 27's build wrote the committed
+pictures again byte for byte. The record that the sign-off runs wrote
+(``runs/signoff.csv``) equals the committed one, so the clone had no changed
+file and the manifest names the commit ``c5d7cd5`` alone. For the same reason
+the manifest did not list the record as written by the run: the script listed
+only changed record files. It now reads the files that each sign-off run
+wrote from the record notes of the run's report and lists them, each marked
+as equal to or different from the commit's (commit ``513bcbc``); run on run
+27's sign-off reports it lists ``runs/signoff.csv`` as equal to the commit's.

@@ -18,26 +18,25 @@ partitions stacked on the east side, lane registers along the east edge. The
 routed pictures are `runs/*_routed.png`, the placement pictures with the units
 told apart `runs/*_placement.png` (keys in `runs/*_placement.txt`) and the
 global-route congestion `runs/*_congestion.png`. `runs/jc_top_cr1.png` marks
-the cells of change CR-1 and the spare clusters. The top's pictures are from
-run 26 and the partition's and the congestion picture from run 25, whose
-layouts run 26 keeps, all by `make pictures`.
+the cells of change CR-1 and the spare clusters. All are by `make pictures` on
+run 27's build; the top's congestion picture is of the start's global route and
+the partition's pictures are of its release 1.2 layout, which both are byte for
+byte the pictures of run 25.
 
 ## Status
 
-Release 1.3 is not yet signed off by one whole run. It is release 1.2 with
-change CR-1 (the pilot level qualifier, `LOP_LIMIT[15:8]` `pilot_min` and
-`STATUS[4]` `pilot_low`) taken as an ECO on release 1.2's routed top, and with
-304 spare cells at the top. Run 26, a clean checkout of commit `e744527` built
-with `make release THREADS=14` from 20:40:12 UTC (run record "Change CR-1 as an
-ECO", section "Release run 26"), passed `make start-check` (the start, release
-1.2's routed top built from its commit `3e6cb39`, and the partition equal run
-25's layouts in every figure, the partition's GDS, LEF and Liberty views among
-them), ended both levels' whole sign-off runs in SIGNOFF PASS, and passed the
-own flat timing, clock report, floorplan figures, four-state check, scan shift
-of every chain, every bad case and the hand-off checks. The machine stopped
-while its `signoff run --release` bars were running, so their verdicts and the
-run's end time are lost. Run 27 repeats the whole `make release`.
-`signoff/pending` is empty.
+Release 1.3 is signed off. It is release 1.2 with change CR-1 (the pilot level
+qualifier, `LOP_LIMIT[15:8]` `pilot_min` and `STATUS[4]` `pilot_low`) taken as
+an ECO on release 1.2's routed top, and with 304 spare cells at the top. It is
+run 27, a clean checkout of commit `c5d7cd5` built with `make release
+THREADS=14` from 23:31:47 to 01:50:32 UTC, exit status 0 (run record "Change
+CR-1 as an ECO", section "Release run 27"). `make start-check` found the start,
+release 1.2's routed top built from its commit `3e6cb39`, and the partition
+equal to run 25's layouts in every figure, the partition's GDS, LEF and Liberty
+views among them. Both levels end their whole sign-off runs with records and
+`signoff run --release` in SIGNOFF PASS, and the own flat timing, clock report,
+floorplan figures, four-state check, scan shift of every chain, every bad case
+and every hand-off check pass. `signoff/pending` is empty.
 
 The patch (`eco/cr1_patch.tcl`) adds 113 cells, 28 of them scan flops placed in
 the chains, and its repair 13 buffers. The `frozen` check holds placement,
@@ -57,7 +56,7 @@ route, and 10,963 of the top's nets come out with other wires than release
 1.2's layout and views, and the partition carries no spare cells, which would
 need a partition rebuild. That stays open.
 
-| Target | Limit | Measured (run 26) | Source |
+| Target | Limit | Measured (run 27) | Source |
 |---|---|---|---|
 | Throughput | 16 samples per core cycle | 16 | sign-off bench, workload test |
 | Pilot pin to partition port | at most 9 clk_d4 cycles | 8.25 (33 core cycles) | specification, Latency |
@@ -75,7 +74,7 @@ need a partition rebuild. That stays open.
 | Die area (goals) | partition 5,200 um2, top 34,250 um2 | 5,187.3 and 34,169 um2 | sign-off goals |
 | Partition utilization | 58% | 58.3% of the core at the floorplan, 63.0% routed | floorplan figures |
 | Channels between partitions | at most 12 um | 4.0 um | floorplan figures |
-| SLVT share | at most 35% | partition 27.9%, top 8.5% | floorplan figures |
+| SLVT share | at most 35% | partition 27.9%, top 8.4% | floorplan figures |
 | Static IR drop | partition 1.0%, top 1.5%, sum 2.5% per rail | partition 0.38% VDD, 0.41% VSS; top 1.30% VDD, 1.25% VSS; sums 1.68% and 1.65% | sign-off ir |
 | Power, workload at TT | none | top 91.0 mW (estimate), partition 12.4 mW | sign-off power |
 | DRC, LVS | none beyond a stock block's markers | none at either level | sign-off drc and lvs |
