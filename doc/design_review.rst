@@ -230,8 +230,13 @@ checks before work began.
      - The change is a stage of its own in one OpenROAD session. Start cells
        and nets are marked do-not-touch, new cells go into free sites and
        replace only the fill under them, repair adds cells only, and global
-       and detailed routing run incrementally in the same session.
-     - ``frozen`` check of the release run, its figures in the README
+       routing runs incrementally in the same session. Detailed routing with
+       the other wires left in place stopped at 229 violations, so the
+       session's detailed router routes every signal net again on the
+       incremental guides. Untouched nets' wires therefore change; the
+       placement does not.
+     - ``frozen`` check of release run 27: added 430, removed 0, resized 0,
+       moved 0, nets_rerouted 10,963, figures in the README
    * - CR1-3
      - Only z leaves the CORDIC's last stage, so synthesis removed the final
        x. Comparing the final x would copy ten 16-bit add and subtract stages
@@ -260,8 +265,8 @@ checks before work began.
        whatever THREADS says and fails clearly without the commit. The
        partition's stamps name only what it reads, and one partition serves
        the start and the ECO.
-     - ``make start-check`` in the release run: the start's layout figures
-       against run 25's
+     - ``make start-check`` in release run 27: the start's 11 and the
+       partition's 15 layout figures equal run 25's
 
 Surviving mutants
 -----------------
