@@ -581,7 +581,9 @@ that the run wrote equalled the committed one. From commit ``513bcbc`` on, the
 manifest also lists each file that the run's sign-off runs wrote with
 ``--record``, read from their reports, marked as equal to or different from
 the commit's, and the commit column names any other tracked file that differs
-from the commit.
+from the commit. Run 28, the same release built from ``513bcbc``, lists 40
+files, the last of them ``runs/signoff.csv`` as written by the run and equal to
+the commit's.
 
 .. list-table::
    :header-rows: 1

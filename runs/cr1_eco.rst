@@ -237,3 +237,21 @@ only changed record files. It now reads the files that each sign-off run
 wrote from the record notes of the run's report and lists them, each marked
 as equal to or different from the commit's (commit ``513bcbc``); run on run
 27's sign-off reports it lists ``runs/signoff.csv`` as equal to the commit's.
+
+Release run 28
+--------------
+
+A clean clone of commit ``513bcbc``, which differs from ``c5d7cd5`` in the
+hand-off manifest script alone, was built with ``make release THREADS=14``
+from 01:52:17 to 04:08:00 UTC (``/var/cache/jc_release28``), and the make
+ended with exit status 0. Its verdicts are run 27's: start-check PASS with 11
+and 15 figures equal, ``jc_subcarrier`` SIGNOFF PASS (27 checks) and ``jc_top``
+SIGNOFF PASS (30 checks) with records, flat timing, clock report, floorplan
+figures, the four-state check and scan shift of both levels PASS, every bad
+case PASS, the hand-off checks PASS, and ``signoff run --release`` SIGNOFF
+PASS at both levels (28 and 31 checks). Compared by script with run 27's
+reports, every sign-off figure of the four sign-off runs is equal except
+``rtl_simulation_s``, the simulator's run time; the own flat timing and clock
+reports and the routed top database (``cr1/6_final.odb``) are byte-identical.
+The manifest lists 40 files, all of commit ``513bcbc``, the last of them
+``runs/signoff.csv``, "written into the tree by the run, equals the commit's".

@@ -352,3 +352,13 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      - top 3,290 um2
      - Change CR-1 as an ECO, "Release run 27"
+   * - 28
+     - both, release 1.3: clean ``make release`` of ``513bcbc`` (manifest lists the record)
+     - whole sign-off and ``--release``
+     - partition +24.4, top +30.5
+     - 0
+     - partition +8.5, top +8.1
+     -
+     - 0
+     - top 3,290 um2
+     - Change CR-1 as an ECO, "Release run 28"

@@ -37,6 +37,13 @@ views among them. Both levels end their whole sign-off runs with records and
 `signoff run --release` in SIGNOFF PASS, and the own flat timing, clock report,
 floorplan figures, four-state check, scan shift of every chain, every bad case
 and every hand-off check pass. `signoff/pending` is empty.
+Run 28, a second clean `make release THREADS=14` of commit `513bcbc` (whose
+hand-off manifest also lists the sign-off record that the run writes), ran
+from 01:52:17 to 04:08:00 UTC with exit status 0 and the same verdicts. Every
+sign-off figure but the simulator's own run time, the flat timing and clock
+reports and the routed top database are identical to run 27's, and its
+manifest lists 40 files, all of commit `513bcbc`, `runs/signoff.csv` among
+them as written by the run and equal to the commit's.
 
 The patch (`eco/cr1_patch.tcl`) adds 113 cells, 28 of them scan flops placed in
 the chains, and its repair 13 buffers. The `frozen` check holds placement,
