@@ -14,7 +14,7 @@ TOP_DIR := $(BUILD)/flow/jc_top
 PART_RESULTS := $(PART_DIR)/results/asap7/jc_subcarrier/base
 TOP_RESULTS := $(TOP_DIR)/results/asap7/jc_top/base
 PART_FINAL := $(PART_DIR)/results/asap7/jc_subcarrier/eco
-TOP_FINAL := $(TOP_DIR)/results/asap7/jc_top/cr1
+TOP_FINAL := $(TOP_DIR)/results/asap7/jc_top/eco
 # hold margin of the routed ECO at both levels: routing the whole design again after it took up
 # to 8 ps of hold at FF from the SRAM write data paths of the top (run record "Routed ECO in
 # rounds", trial 2, repaired to 5 ps)
@@ -25,7 +25,7 @@ TOP_CONFIG := flow/jc_top/config.mk
 
 .PHONY: ci test lock vectors model-test xcheck bench bench-part bench-top mutants \
 	synth-part place-part gpl-part views-part views-part-early floorplan-check early-part \
-	scan-part scan-top scan-case synth-top early-top clean \
+	scan-part scan-top scan-case synth-top early-top partition-check clean \
 	flat-timing clock-report floorplan-figures own-inputs own-cases own-checks gds-case pictures signoff handoff \
 	flat-timing-case clock-report-case floorplan-figures-case scan-part-final divider-paths release
 
@@ -48,10 +48,6 @@ vectors:
 	$(STAMP) check $(BUILD)/vectors/.stamp model tests/cases tests/stimulus.py tests/gen_vectors.py || \
 	  { $(PYTHON) tests/gen_vectors.py --out $(BUILD)/vectors && \
 	    $(STAMP) write $(BUILD)/vectors/.stamp model tests/cases tests/stimulus.py tests/gen_vectors.py; }
-
-# the runs of release 1.2, generated from its commit, against this tree's
-vectors-release: vectors
-	$(PYTHON) tests/release_vectors.py --head $(BUILD)/vectors
 
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
@@ -147,8 +143,15 @@ early-top: synth-top
 
 include flow/scripts/common/eco.mk
 include flow/jc_subcarrier/stages.mk
-include flow/start.mk
-include flow/cr1.mk
+include flow/jc_top/stages.mk
+
+# the partition against run 25's layouts, which releases 1.2 and 1.3 share
+PART_LAYOUT := runs/release_1_2_layout.json
+
+partition-check: views-part
+	openroad -python -no_splash -exit scripts/layout_digest.py check $(PART_LAYOUT) \
+	  --level jc_subcarrier $(addprefix $(PART_FINAL)/,6_final.odb 6_final.gds 6_final.v 6_final.sdc) \
+	  $(addprefix $(PART_DIR)/views/,jc_subcarrier.lef jc_subcarrier_slow.lib jc_subcarrier_fast.lib jc_subcarrier_typ.lib)
 
 # the project's own checks on the signed-off layouts
 PART_SIGNOFF := $(BUILD)/signoff/part_full
@@ -199,10 +202,7 @@ pictures: final-part final-top
 	  openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/placement_image.tcl
 	LAYOUT_ODB=$(PART_RESULTS)/5_1_grt.odb LAYOUT_PNG=runs/jc_subcarrier_congestion.png LAYOUT_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/congestion_image.tcl
-	LAYOUT_ODB=$(TOP_FINAL)/6_final.odb LAYOUT_PNG=runs/jc_top_cr1.png LAYOUT_UNITS=jc_top_cr1 \
-	  LAYOUT_KEY=runs/jc_top_cr1.txt LAYOUT_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/placement_image.tcl
-	LAYOUT_ODB=$(START_BASE)/5_1_grt.odb LAYOUT_PNG=runs/jc_top_congestion.png LAYOUT_WIDTH=1000 \
+	LAYOUT_ODB=$(TOP_RESULTS)/5_1_grt.odb LAYOUT_PNG=runs/jc_top_congestion.png LAYOUT_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/congestion_image.tcl
 
 # placed netlists and estimated parasitics of both levels, the default inputs of the flat cases
@@ -212,7 +212,7 @@ own-inputs: final-part final-top
 	mkdir -p $(OWN_INPUTS)
 	PLACED_DB=$(PART_RESULTS)/3_place.odb PLACED_OUTPUT=$(OWN_INPUTS)/jc_subcarrier \
 	  openroad -no_init -no_splash -exit scripts/placed_inputs.tcl > $(OWN_INPUTS)/placed_jc_subcarrier.log 2>&1
-	PLACED_DB=$(START_BASE)/3_place.odb PLACED_OUTPUT=$(OWN_INPUTS)/jc_top \
+	PLACED_DB=$(TOP_RESULTS)/3_place.odb PLACED_OUTPUT=$(OWN_INPUTS)/jc_top \
 	  openroad -no_init -no_splash -exit scripts/placed_inputs.tcl > $(OWN_INPUTS)/placed_jc_top.log 2>&1
 	test -s $(OWN_INPUTS)/jc_subcarrier.placed.spef && test -s $(OWN_INPUTS)/jc_top.placed.spef
 
@@ -244,18 +244,16 @@ signoff:
 
 include flow/handoff.mk
 
-# A release: release 1.2's start checked against run 25, the earlier runs' vectors against release
-# 1.2's, both levels built and signed off with their records written, every own check and the
-# hand-off, then the release bars at both levels on the same build. Nothing may stand in
-# signoff/pending.
+# A release: the partition checked against run 25's layouts, both levels built and signed off with
+# their records written, every own check and the hand-off, then the release bars at both levels on
+# the same build. Nothing may stand in signoff/pending.
 release:
-	$(MAKE) --no-print-directory start-check
-	$(MAKE) --no-print-directory vectors-release
+	$(MAKE) --no-print-directory partition-check
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
-	openroad -python -no_splash -exit scripts/spare_distance.py $(CR1_RESULTS)/spares.odb
+	openroad -python -no_splash -exit scripts/spare_distance.py $(SPARE_RESULTS)/spares.odb
 	$(MAKE) --no-print-directory handoff
 	signoff run signoff/jc_subcarrier.toml --release --out $(BUILD)/signoff/part_release -j $(THREADS)
 	signoff run signoff/jc_top.toml --release --out $(BUILD)/signoff/top_release -j $(THREADS)
 
 clean:
-	rm -rf $(BUILD)/vectors $(BUILD)/signoff $(BUILD)/flow $(BUILD)/start
+	rm -rf $(BUILD)/vectors $(BUILD)/signoff $(BUILD)/flow

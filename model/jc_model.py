@@ -174,7 +174,8 @@ class JcTop:
             # pilot_min is read from the active set, with no clk_d4 copy
             estimator.clock(self.decimator, restart, d4_reset, estimator.config_d4, self.config.active.pilot_min)
             estimator.config_d4 = self.config.active
-            estimator.restart_d4 = 0 if d4_reset else self.config.restart_req
+            # the restart copy has no reset, so a request is never lost in the clk_d4 reset
+            estimator.restart_d4 = self.config.restart_req
             if rst_core_n:
                 self.d4_sync = (1, self.d4_sync[0])
 

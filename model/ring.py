@@ -66,6 +66,12 @@ class RingNode:
         self.sack = 0
         self.status = 0
         self.status_wanted = 1
+        # the handshake's own reset, a two-stage register of the ring reset
+        self.handshake_sync = (1, 1)
+
+    @property
+    def handshake_rst(self):
+        return self.handshake_sync[1]
 
     @property
     def reset(self):
@@ -99,10 +105,11 @@ class RingNode:
         self.out_addr = addr
         self.out_data = self.read(index) if own and not write else data
 
-        if reset:
-            self.shadow = list(RESET_REGISTERS)
-            self.apply_pending = 0
-            self.status = 0
+        write_apply = bool(valid) and own and bool(write) and index == APPLY and not reset
+
+        # handshakes, reset a whole number of ring edges after the ring reset
+        if self.handshake_rst:
+            self.apply_pending = int(write_apply)
             self.sack = 0
             self.status_wanted = 1
             # held changes only once the core can no longer be sampling it
@@ -120,13 +127,8 @@ class RingNode:
                     self.req = 1
             elif self.req and ack_s:
                 self.req = 0
-
-            # own register writes
-            if valid and own and write:
-                if index == APPLY:
-                    self.apply_pending = 1
-                else:
-                    self.shadow[index] = data & REGISTER_MASKS[index]
+            if write_apply:
+                self.apply_pending = 1
 
             # status handshake
             if sreq_s and not self.sack:
@@ -136,9 +138,17 @@ class RingNode:
             elif not sreq_s:
                 self.sack = 0
 
+        # shadows, forwarding and the status copy take the ring reset itself
+        if reset:
+            self.shadow = list(RESET_REGISTERS)
+            self.status = 0
+        elif valid and own and write and index != APPLY:
+            self.shadow[index] = data & REGISTER_MASKS[index]
+
         self.ack_sync = (core.ack, self.ack_sync[0])
         self.reload_sync = (core.reload_req, self.reload_sync[0])
         self.sreq_sync = (core.sreq, self.sreq_sync[0])
+        self.handshake_sync = (int(reset), self.handshake_sync[0])
         if reset_n:
             self.reset_sync = (1, self.reset_sync[0])
 
@@ -157,6 +167,7 @@ class CoreConfig:
         self.pilot_low = 0
         self.sack_sync = (0, 0)
         self.wanted_sync = (0, 0)
+        self.handshake_sync = (0, 0)
         self.sreq = 0
         self.sdata = 0
 
@@ -164,6 +175,7 @@ class CoreConfig:
         req_s = self.req_sync[1]
         sack_s = self.sack_sync[1]
         wanted_s = self.wanted_sync[1]
+        handshake_s = self.handshake_sync[1]
 
         if reset:
             self.req_seen = 0
@@ -175,13 +187,14 @@ class CoreConfig:
             self.restart_req = 0
             self.restart_count = 0
             self.pilot_low = 0
-            self.sreq = 0
-            self.sdata = 0
+            # a transfer in flight completes, and only a reset of both sides clears the request
+            if handshake_s or (self.sreq and sack_s):
+                self.sreq = 0
         else:
             # status word to the ring
             if self.sreq and sack_s:
                 self.sreq = 0
-            elif phase_to_1 and not self.sreq and not sack_s:
+            elif phase_to_1 and not self.sreq and not sack_s and not handshake_s:
                 word = status_word(self.pilot_low, self.restart_count, lop, acquiring, self.config_valid)
                 if word != self.sdata or wanted_s:
                     self.sdata = word
@@ -190,9 +203,10 @@ class CoreConfig:
             # restart request, held from one phase-1 edge to the next
             load = phase_to_1 and self.load_pending
             if phase_to_1:
-                restart = move or (load and ring.held[CONTROL] & 2)
-                self.restart_req = int(bool(restart))
-                if restart:
+                # the load that ends a reload request restarts whatever CONTROL restart is, uncounted
+                asked = move or (load and ring.held[CONTROL] & 2)
+                self.restart_req = int(bool(asked or (load and self.reload_req)))
+                if asked:
                     self.restart_count = (self.restart_count + 1) & 0xFF
 
             # sticky low pilot flag, where a low group wins over the load's clear
@@ -215,3 +229,4 @@ class CoreConfig:
         self.req_sync = (ring.req, self.req_sync[0])
         self.sack_sync = (ring.sack, self.sack_sync[0])
         self.wanted_sync = (ring.status_wanted, self.wanted_sync[0])
+        self.handshake_sync = (ring.handshake_rst, self.handshake_sync[0])

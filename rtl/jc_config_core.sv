@@ -33,7 +33,8 @@ module jc_config_core (
   output logic             sreq,
   output logic [11:0]      sdata,
   input  logic             sack,
-  input  logic             status_wanted
+  input  logic             status_wanted,
+  input  logic             handshake_rst
 );
 
   logic        req_s;
@@ -43,10 +44,12 @@ module jc_config_core (
   logic        load_pending;
   logic        load;
   logic        active_clk;
+  logic        restart_asked;
   logic        restart_raise;
   logic [7:0]  restart_count;
   logic        sack_s;
   logic        status_wanted_s;
+  logic        handshake_rst_s;
   logic        pilot_low;
   logic [11:0] status_word;
   logic        status_send;
@@ -138,7 +141,11 @@ module jc_config_core (
   end
 
   // estimator restart, held for one clk_d4 edge
-  assign restart_raise = (load_pending && held_restart) || phase_move;
+  // The load that ends a reload request restarts the loop whatever CONTROL restart is, because
+  // the clk_d4 reset's own restarts end before the reload lands and use the reset preset. Only
+  // restarts that CONTROL restart or a phase move asks for are counted.
+  assign restart_asked = (load_pending && held_restart) || phase_move;
+  assign restart_raise = restart_asked || (load_pending && reload_req);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -146,7 +153,7 @@ module jc_config_core (
       restart_count <= 8'd0;
     end else if (phase_one_next) begin
       restart_req <= restart_raise;
-      if (restart_raise) begin
+      if (restart_asked) begin
         restart_count <= restart_count + 8'd1;
       end
     end
@@ -178,28 +185,34 @@ module jc_config_core (
     .q   (status_wanted_s)
   );
 
+  jc_sync u_handshake_rst_sync (
+    .clk (clk),
+    .d   (handshake_rst),
+    .q   (handshake_rst_s)
+  );
+
   assign status_word = {pilot_low, restart_count, lop, acquiring, config_valid};
 
-  // lop and acquiring are clk_d4 registers, so the word is taken only where ph4 becomes 1
-  assign status_send = !sreq && !sack_s && phase_one_next && ((status_word != sdata) || status_wanted_s);
+  // lop and acquiring are clk_d4 registers, so the word is taken only where ph4 becomes 1, and no
+  // transfer starts while either side of the channel is in reset
+  assign status_send = !core_rst && !handshake_rst_s && !sreq && !sack_s && phase_one_next &&
+                       ((status_word != sdata) || status_wanted_s);
 
   jc_clock_gate u_sdata_gate (
     .clk         (clk),
-    .enable      (status_send || core_rst),
+    .enable      (status_send),
     .test_enable (scan_en),
     .gated_clk   (sdata_clk)
   );
 
   always_ff @(posedge sdata_clk) begin
-    if (core_rst) begin
-      sdata <= 12'd0;
-    end else begin
-      sdata <= status_word;
-    end
+    sdata <= status_word;
   end
 
+  // A core reset alone must not cut a transfer that the ring may already have seen, so the
+  // request is cleared only with both sides in reset, as at power-on.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst && handshake_rst_s) begin
       sreq <= 1'b0;
     end else if (status_send) begin
       sreq <= 1'b1;

@@ -1,6 +1,5 @@
 module jc_estimator_config (
   input  logic             clk,
-  input  logic             d4_rst,
   input  logic [3:0][15:0] ratio,
   input  logic [15:0]      timing_scale,
   input  logic [3:0]       kp,
@@ -28,12 +27,10 @@ module jc_estimator_config (
     lop_limit_d4 <= lop_limit;
   end
 
+  // The restart copy has no reset: a request raised by the load that ends a core reset can reach
+  // this edge while the clk_d4 domain is still in reset, and must not be lost there.
   always_ff @(posedge clk) begin
-    if (d4_rst) begin
-      restart_d4 <= 1'b0;
-    end else begin
-      restart_d4 <= restart_req;
-    end
+    restart_d4 <= restart_req;
   end
 
 endmodule

@@ -26,7 +26,8 @@ module jc_ring_node (
   input  logic             sreq,
   input  logic [11:0]      sdata,
   output logic             sack,
-  output logic             status_wanted
+  output logic             status_wanted,
+  output logic             handshake_rst
 );
 
   localparam logic [15:0] RATIO_RESET     = 16'h1000;
@@ -236,6 +237,16 @@ module jc_ring_node (
     ring_out_data <= (own && !ring_in_write) ? read_value : ring_in_data;
   end
 
+  // handshake reset
+  // ring_rst is asserted asynchronously and reaches its flops at different times. The state that
+  // the core samples takes its reset from this register instead, so that req, the pending apply
+  // and the held set all see a ring reset at one edge.
+  jc_sync u_handshake_rst_sync (
+    .clk (clk),
+    .d   (ring_rst),
+    .q   (handshake_rst)
+  );
+
   // apply and reload handshake
   jc_sync u_ack_sync (
     .clk (clk),
@@ -249,23 +260,22 @@ module jc_ring_node (
     .q   (reload_s)
   );
 
-  assign idle = !req && !ack_s;
+  assign idle = !handshake_rst && !req && !ack_s;
   assign start_apply = idle && apply_pending;
   assign start_reload = idle && !apply_pending && reload_s;
   assign apply_busy = req || ack_s || apply_pending;
 
+  // an APPLY taken in the first ring cycles after release waits for the handshake reset to end
   always_ff @(posedge clk) begin
-    if (ring_rst) begin
-      apply_pending <= 1'b0;
-    end else if (write_apply) begin
+    if (write_apply) begin
       apply_pending <= 1'b1;
-    end else if (start_apply) begin
+    end else if (handshake_rst || start_apply) begin
       apply_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ring_rst) begin
+    if (handshake_rst) begin
       req <= 1'b0;
     end else if (start_apply || start_reload) begin
       req <= 1'b1;
@@ -276,7 +286,7 @@ module jc_ring_node (
 
   // in ring reset the held set returns to reset values only once req is low,
   // so it never changes while the core may still be loading it
-  assign held_load = ring_rst ? !req : start_apply;
+  assign held_load = handshake_rst ? !req : start_apply;
 
   jc_clock_gate u_held_gate (
     .clk         (clk),
@@ -286,7 +296,7 @@ module jc_ring_node (
   );
 
   always_ff @(posedge held_clk) begin
-    if (ring_rst) begin
+    if (handshake_rst) begin
       held_enable <= 1'b0;
       held_restart <= 1'b0;
       held_ratio <= {4{RATIO_RESET}};
@@ -319,14 +329,14 @@ module jc_ring_node (
   );
 
   always_ff @(posedge clk) begin
-    if (ring_rst) begin
+    if (handshake_rst) begin
       sreq_s_d <= 1'b0;
     end else begin
       sreq_s_d <= sreq_s;
     end
   end
 
-  assign take_status = sreq_s && !sreq_s_d;
+  assign take_status = !handshake_rst && sreq_s && !sreq_s_d;
 
   jc_clock_gate u_status_gate (
     .clk         (clk),
@@ -345,7 +355,7 @@ module jc_ring_node (
 
   // after a ring reset the status copy is stale until the core sends its word again
   always_ff @(posedge clk) begin
-    if (ring_rst) begin
+    if (handshake_rst) begin
       status_wanted <= 1'b1;
     end else if (take_status) begin
       status_wanted <= 1'b0;
@@ -353,7 +363,7 @@ module jc_ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (ring_rst) begin
+    if (handshake_rst) begin
       sack <= 1'b0;
     end else if (take_status) begin
       sack <= 1'b1;

@@ -112,6 +112,7 @@ module jc_top (
   logic [7:0]       lop_limit_d4;
   logic             restart_d4;
   logic             status_wanted;
+  logic             handshake_rst;
 
   logic [3:0]        subcarrier_lane_valid;
   logic [3:0][127:0] subcarrier_lane_data;
@@ -273,7 +274,6 @@ module jc_top (
 
   jc_estimator_config u_estimator_config (
     .clk             (clk_d4),
-    .d4_rst          (d4_rst),
     .ratio           (ratio),
     .timing_scale    (timing_scale),
     .kp              (kp),
@@ -358,7 +358,8 @@ module jc_top (
     .sreq              (sreq),
     .sdata             (sdata),
     .sack              (sack),
-    .status_wanted     (status_wanted)
+    .status_wanted     (status_wanted),
+    .handshake_rst     (handshake_rst)
   );
 
   jc_config_core u_config (
@@ -396,7 +397,8 @@ module jc_top (
     .sreq              (sreq),
     .sdata             (sdata),
     .sack              (sack),
-    .status_wanted     (status_wanted)
+    .status_wanted     (status_wanted),
+    .handshake_rst     (handshake_rst)
   );
 
   // subcarrier partitions, north to south

@@ -3,16 +3,8 @@ design = "designs/jc_top.json"
 
 [files]
 synth = "build/flow/jc_top/results/asap7/jc_top/base/1_2_yosys.v"
-odb = "build/flow/jc_top/results/asap7/jc_top/cr1/6_final.odb"
-gds = "build/flow/jc_top/results/asap7/jc_top/cr1/6_final.gds"
-
-# Change CR-1 is a patch on release 1.2's routed top, built from the release's own commit. The
-# check counts neither added cells nor fill as placement changes, so the spare cells and the fill
-# that new cells replace need no except entry, and an entry that matches no change would fail.
-[frozen]
-start = "build/start/src/build/flow/jc_top/results/asap7/jc_top/eco/6_final.odb"
-keep = ["placement", "pins", "pin_order", "outline", "ports"]
-reason = "the pilot level qualifier and the spare cells go into free sites of release 1.2's routed top, and no start cell moves"
+odb = "build/flow/jc_top/results/asap7/jc_top/eco/6_final.odb"
+gds = "build/flow/jc_top/results/asap7/jc_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -48,8 +40,8 @@ reason = "lockup latches between scan segments on different clock trees"
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.req", "u_ring_node.sack", "u_ring_node.status_wanted", "u_config.sreq", "u_config.reload_req", "u_config.ack"]
-reason = "request and acknowledge flags of the four-phase configuration and status handshakes"
+from = ["u_ring_node.req", "u_ring_node.sack", "u_ring_node.status_wanted", "u_ring_node.u_handshake_rst_sync.q", "u_config.sreq", "u_config.reload_req", "u_config.ack"]
+reason = "request and acknowledge flags of the four-phase configuration and status handshakes, and the ring side's handshake reset, which holds the core's status request"
 
 [[crossing]]
 scheme = "qualified"
@@ -61,7 +53,7 @@ reason = "held configuration, loaded in the core domain only on a new synchroniz
 scheme = "qualified"
 from = ["u_config.sdata"]
 to = ["u_ring_node.status_copy"]
-reason = "held status word, copied in the ring domain only on a new synchronized status request"
+reason = "held status word, loaded only while the status channel is idle and never by a reset, and copied in the ring domain only on a new synchronized status request"
 
 [[crossing]]
 scheme = "reset"

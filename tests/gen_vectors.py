@@ -109,7 +109,7 @@ class CaptureTop(JcTop):
         estimator.clock(self.decimator, d4_reset or estimator.restart_d4, d4_reset, estimator.config_d4,
                         self.config.active.pilot_min)
         estimator.config_d4 = self.config.active
-        estimator.restart_d4 = 0 if d4_reset else self.config.restart_req
+        estimator.restart_d4 = self.config.restart_req
         if rst_core_n:
             self.d4_sync = (1, self.d4_sync[0])
 

@@ -612,7 +612,7 @@ class HeldSet:
         registers = list(RESET_REGISTERS)
         registers[LOP_LIMIT] = (pilot_min << 8) | 8
         self.held = tuple(registers)
-        self.req = self.sack = self.status_wanted = 0
+        self.req = self.sack = self.status_wanted = self.handshake_rst = 0
 
 
 def test_pilot_low_set_and_clear_in_one_cycle():
@@ -647,7 +647,8 @@ def test_status_word_and_read_back():
     driver.ring["rst_ring_n"] = 0
     driver.run(40)
     driver.ring["rst_ring_n"] = 1
-    driver.run(40)
+    # the handshake leaves its reset at ring edge q+4, and the core's word follows
+    driver.run(100)
     driver.read(LOP_LIMIT)
     driver.read(STATUS)
     driver.run(60)
