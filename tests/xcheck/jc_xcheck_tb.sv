@@ -7,6 +7,11 @@ module jc_xcheck_tb;
   localparam int CORE_RELEASE = 40;
   localparam int RING_RELEASE = 2;
   localparam int CHECK_FROM = CORE_RELEASE;
+  localparam int CORE_RESET_AGAIN = 200;
+  localparam int CORE_RELEASE_AGAIN = 220;
+  localparam int STATUS_READ_1 = 20;
+  localparam int STATUS_READ_2 = 30;
+  localparam int STATUS_READ_3 = 38;
 
   logic clk_core;
   logic rst_core_n;
@@ -73,6 +78,8 @@ module jc_xcheck_tb;
   logic [26:0] control;
   logic with_sync;
   int unknown_cycles;
+  int status_reads;
+  int unknown_status;
 
   assign control = {lane3_valid, lane2_valid, lane1_valid, lane0_valid, ring_out_valid, ring_out_write, scan_out, 1'b0};
 
@@ -92,9 +99,34 @@ module jc_xcheck_tb;
     end
   end
 
+  // STATUS after the status word's first transfer and after a core reset alone, which the status
+  // word register has no reset for
+  task automatic read_status();
+    ring_in_valid = 1'b1;
+    ring_in_write = 1'b0;
+    ring_in_addr = 12'h002;
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+  endtask
+
+  initial begin
+    status_reads = 0;
+    unknown_status = 0;
+    forever begin
+      @(negedge clk_ring);
+      if (ring_out_valid === 1'b1 && ring_out_write === 1'b0 && ring_out_addr == 12'h002 && $realtime > 100.0) begin
+        status_reads++;
+        if ($isunknown(ring_out_data)) begin
+          $display("ring cycle %0d: STATUS read unknown: %h", int'($realtime / 10.0), ring_out_data);
+          unknown_status++;
+        end
+      end
+    end
+  end
+
   // ring: reset, then one write and one read of the node's own registers
   initial begin
-    rst_ring_n = 1'b0;
+    rst_ring_n = $test$plusargs("no_ring_reset");
     ring_in_valid = 1'b0;
     ring_in_write = 1'b0;
     ring_in_addr = '0;
@@ -111,6 +143,12 @@ module jc_xcheck_tb;
     ring_in_addr = 12'h002;
     @(negedge clk_ring);
     ring_in_valid = 1'b0;
+    for (int edge_count = RING_RELEASE + 5; edge_count <= STATUS_READ_3; edge_count++) begin
+      if (edge_count == STATUS_READ_1 || edge_count == STATUS_READ_2 || edge_count == STATUS_READ_3)
+        read_status();
+      else
+        @(negedge clk_ring);
+    end
   end
 
   // core: reset with or without the div_sync pulse, then idle inputs
@@ -130,8 +168,10 @@ module jc_xcheck_tb;
     for (int cycle = 1; cycle < CYCLES; cycle++) begin
       @(negedge clk_core);
       div_sync = with_sync && cycle == SYNC_CYCLE;
-      if (cycle == CORE_RELEASE)
+      if (cycle == CORE_RELEASE || cycle == CORE_RELEASE_AGAIN)
         rst_core_n = 1'b1;
+      if (cycle == CORE_RESET_AGAIN)
+        rst_core_n = 1'b0;
       if (cycle >= CHECK_FROM && $isunknown(control)) begin
         if (unknown_cycles < 4)
           $display("cycle %0d: unknown control output: lane valid %b, ring_out_valid %b, ring_out_write %b, scan_out %b",
@@ -140,10 +180,12 @@ module jc_xcheck_tb;
       end
     end
 
-    if (unknown_cycles == 0)
-      $display("XCHECK PASS: no control output unknown from core cycle %0d to %0d", CHECK_FROM, CYCLES - 1);
+    if (unknown_cycles == 0 && unknown_status == 0 && status_reads == 3)
+      $display("XCHECK PASS: no control output unknown from core cycle %0d to %0d, %0d STATUS reads known",
+               CHECK_FROM, CYCLES - 1, status_reads);
     else
-      $display("XCHECK FAIL: control outputs unknown in %0d core cycles", unknown_cycles);
+      $display("XCHECK FAIL: control outputs unknown in %0d core cycles, %0d of %0d STATUS reads unknown",
+               unknown_cycles, unknown_status, status_reads);
     $finish;
   end
 

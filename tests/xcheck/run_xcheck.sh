@@ -36,12 +36,20 @@ fi
 # without the div_sync pulse the dividers stay unknown, and the lanes with them
 vvp -n "$out/xcheck.vvp" +no_sync > "$out/without_sync.log" 2>&1
 tail -n 5 "$out/without_sync.log"
-if ! grep -q "^XCHECK FAIL" "$out/without_sync.log"; then
+if ! grep -q "^XCHECK FAIL: control outputs unknown in [1-9]" "$out/without_sync.log"; then
   echo "XCHECK FAIL: the run without a div_sync pulse should show unknown outputs and did not"
   status=1
 fi
 
+# without either the pulse or a ring reset the status word register is never loaded
+vvp -n "$out/xcheck.vvp" +no_sync +no_ring_reset > "$out/without_ring_reset.log" 2>&1
+tail -n 3 "$out/without_ring_reset.log"
+if ! grep -q "^XCHECK FAIL: .* [1-9][0-9]* of [0-9]* STATUS reads unknown" "$out/without_ring_reset.log"; then
+  echo "XCHECK FAIL: the run without a div_sync pulse and a ring reset should show unknown STATUS reads and did not"
+  status=1
+fi
+
 if [ $status -eq 0 ]; then
-  echo "XCHECK PASS: known after reset with div_sync, unknown without it as expected"
+  echo "XCHECK PASS: known after reset with div_sync, unknown without it, STATUS unknown without it and a ring reset, as expected"
 fi
 exit $status
