@@ -305,10 +305,13 @@ Each reset may also be used alone. ``rst_ring_n`` alone keeps the active
 configuration and all traffic, but returns the shadows and the held set to
 their reset values. The configuration must then be written and applied again
 before the next core reset, which would otherwise load the reset values. After
-``rst_core_n`` alone the block reloads the held set, and the lanes come back
-with the configuration that was last applied. Both resets are asserted
+``rst_core_n`` alone the block reloads the held set, the estimator restarts
+with its PRESET_FREQ, and the lanes come back with the configuration that was
+last applied. STATUS keeps the word taken before such a reset until the core
+sends its next word, so software waits 12 ring cycles and 12 core cycles after
+the release before it polls config_valid. Both resets are asserted
 asynchronously and are bounded to 1.0 ns from the pin, ignoring clock latency,
-with no hold check.
+with no hold check. A reset pulse needs no clock edge inside it.
 
 Port budgets
 ------------

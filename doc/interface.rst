@@ -282,8 +282,18 @@ reset first operates normally at edge r+2.
    * - Lanes
      - Invalid until the core's reload of the held set has landed and the held
        CONTROL enable is set.
+   * - Apply or reload request held across the reset
+     - The request synchronizer stages have no reset, so a request that is
+       high across a core reset sets the pending load at edge r+2, and the
+       load lands at the first edge from r+3 at which ``ph4`` becomes 1.
    * - Estimator
-     - Restarts its acquisition. This restart is not counted.
+     - Restarts at every ``clk_d4`` edge while the ``clk_d4`` logic is in
+       reset, with the settings copy of the active set of that time. These
+       restarts are not counted. The load that ends the reload request raises
+       a restart request whatever the held CONTROL restart is, and the loop
+       restarts with the reloaded PRESET_FREQ at the second ``clk_d4`` edge
+       after that load edge. That restart is counted only if the held CONTROL
+       restart is set.
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +304,17 @@ reset first operates normally at edge r+2.
    * - Ring transactions
      - The first transaction taken is the one registered at ring edge q+2. The
        one at q+1 is neither taken nor forwarded.
+   * - Handshake state (``req``, the pending apply, the held set, the status
+       acknowledge, the status request flag and the edge detector of the
+       status request)
+     - Reset at every ring edge from the third after ``rst_ring_n`` is
+       asserted to q+3, and operates normally from q+4. An APPLY taken at
+       q+2 or q+3 stays pending and starts at q+4 or later.
+
+The handshake state is reset by the ring's handshake reset, which is the ring
+reset passed through a two-stage synchronizer in the ring domain. The shadows,
+the forwarding stage and the status copy are reset directly by the ring
+domain's reset.
 
 While ``rst_core_n`` is asserted, the sample and pilot valids are 0, the SRAM
 read and write enables are 0, the valid line is cleared, ``est_strobe`` is 0,
@@ -458,8 +479,7 @@ On the core side a rising edge of the synchronized ``req`` sets a pending load.
 At the next edge at which ``ph4`` becomes 1, or is forced to 1 by a sync, with
 a load pending, the active set takes the held set with the offsets clamped to
 [2, 127], the configuration becomes valid, the reload request and the pending
-load clear, ``ack`` rises, and a restart request goes to the estimator if the
-held CONTROL restart is set. ``ack`` falls once the synchronized ``req`` is 0
+load clear and ``ack`` rises. ``ack`` falls once the synchronized ``req`` is 0
 and no load is pending. Each core reset sets the core's reload request, and the
 core then asks for the held set again.
 
@@ -483,16 +503,32 @@ The new active set takes effect as follows:
      - The load edge. The partition ``sample_valid`` ports follow it in the
        same cycle, and halves already inside a partition still reach its lane.
    * - RATIOk, TIMING_SCALE
-     - The next ``clk_d4`` edge, at the scaler.
+     - The second ``clk_d4`` edge after the load edge, at the scaler.
    * - LOOP_GAIN, LOP_LIMIT lop_limit
-     - The next ``clk_d4`` edge, at the loop filter.
+     - The second ``clk_d4`` edge after the load edge, at the loop filter.
    * - LOP_LIMIT pilot_min
      - The next ``clk_d4`` edge, which compares the group then in the CORDIC's
        third stage with the new value.
    * - PRESET_FREQ
-     - The next restart.
+     - The first restart from the second ``clk_d4`` edge after the load edge.
    * - CONTROL restart
-     - A restart of the estimator at the next ``clk_d4`` edge.
+     - A restart of the estimator at the second ``clk_d4`` edge after the load
+       edge.
+
+A restart request comes from every load of the active set whose held CONTROL
+restart is set, by an apply or a reload, from the load that ends the core's
+reload request whatever CONTROL restart is, and from each phase move of the top
+divider. The request is set at an edge at which ``ph4`` becomes 1, or is forced
+to 1 by a sync, and held until the next such edge. The ``clk_d4`` edge between
+them samples it into the estimator's settings copy, and the loop filter
+restarts at the second ``clk_d4`` edge after the edge that set it.
+``restart_count`` counts the edges at which a phase move, or a load whose held
+CONTROL restart is set, sets the request. A restart that the end of a reload
+request alone raises is not counted.
+
+After a core reset the loop therefore restarts with the reloaded PRESET_FREQ
+and then acquires as it does after an apply. The copy of the request has no
+reset and takes it even while the ``clk_d4`` logic is still in reset.
 
 Status return
 -------------
@@ -503,16 +539,31 @@ the word differs from the last one sent, the core registers the word and raises
 its status request. On the ring side a rising edge of the synchronized status
 request loads the status copy read in STATUS and raises the status acknowledge,
 which falls once the request is seen low. The core takes its word only at
-edges at which ``ph4`` becomes 1. A status change that occurs during a transfer
-is sent by the next transfer, and STATUS catches up with the core's latest
-word.
+edges at which ``ph4`` becomes 1. The status word register has no reset and
+loads only when a transfer starts, with the channel idle, so it is stable from
+the core's request until the ring has taken it. A status change that occurs
+during a transfer is sent by the next transfer. Outside resets, STATUS shows a
+change of the core's word within 12 ring cycles and 12 core cycles.
+
+A core reset clears neither the status request nor the status word register.
+While ``rst_core_n`` is asserted, a transfer in flight completes and no
+transfer starts, so STATUS keeps the last word taken and shows only words that
+the core held. After the release the core sends its word at the first idle edge
+at which ``ph4`` becomes 1 if the word differs from the last one sent or the
+ring's status request flag is seen.
 
 A ring reset clears the status copy and sets a status request flag in the ring
 node, which is synchronized into the core. While the flag is seen, the core
 sends its word at the next idle edge at which ``ph4`` becomes 1 even if the word
-has not changed, and the ring clears the flag when it takes the word. STATUS
-therefore reads the core's current state a few ring cycles after a ring reset
-ends.
+has not changed, and the ring clears the flag when it takes the word. A
+transfer in flight across a ring reset completes after the release, and the
+next transfer brings the current word. STATUS therefore reads the core's
+current state a few ring cycles after a ring reset ends.
+
+The ring's handshake reset reaches the core through a two-stage synchronizer.
+While it is seen there the core starts no status transfer. The core's status
+request is cleared only when the core reset and the ring's handshake reset are
+asserted together, as at power-on.
 
 Where requests meet
 -------------------
@@ -561,19 +612,19 @@ Where requests meet
      - The later one wins.
    * - Write then read of one register
      - The read returns the written value.
-   * - Restart from an apply and from a phase move
+   * - Restart from a load and from a phase move
      - The request register is set at every edge at which ``ph4`` becomes 1 (or
-       is forced to 1) with either cause present, and the next ``clk_d4`` edge
-       restarts the estimator once. ``restart_count`` counts those edges.
-       Causes at one edge count once, and causes at two such edges before one
-       ``clk_d4`` edge count twice.
+       is forced to 1) with any cause present. Causes at one edge count once
+       and give one restart. Causes at two such edges before one ``clk_d4``
+       edge count twice and give one restart.
    * - Status change during a status transfer
      - Sent by the next transfer.
    * - ``rst_ring_n`` during a handshake
-     - ``req``, the pending apply and the status copy are cleared, and the
-       active set is kept. A load already pending in the core completes with
-       the held set, because the held set takes the reset values only one ring
-       cycle after ``req`` is low.
+     - The reset acts on ``req``, the pending apply and the held set at one
+       ring edge, so the core is sent either the whole held set or no request.
+       The status copy is cleared, and the active set is kept. A load already
+       pending in the core completes with the held set, because the held set
+       takes its reset values only once ``req`` is low.
    * - ``rst_core_n`` during a handshake, or an apply while the core is in
        reset
      - The core's pending load, ``ack`` and the active set are reset. A request

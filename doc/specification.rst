@@ -272,7 +272,8 @@ set of pilot samples registered at edges (P,0) to (P,3).
      - (P,1) to (P+1,0)
    * - Decimator output ``dec_q``, ``dec_v``
      - clk_core
-     - (P+1,1)
+     - (P+1,1), only at an edge that ends a phase-0 cycle, never at one that
+       a sync forces
    * - Decimated sample ``D0``
      - clk_d4
      - (P+2,0)
@@ -296,7 +297,9 @@ Every ``clk_core`` register that ``clk_d4`` logic reads, and every ``clk_core``
 register that reads a ``clk_d4`` register, loads only at edges where ``ph4``
 becomes 1, never at a ``clk_d4`` edge. Each crossing is therefore timed as a
 single-cycle path between the generated clocks, and no multicycle exception is
-declared.
+declared. The core reset can act at a ``clk_d4`` edge, where the ``clk_d4``
+logic is in reset as well. What the ``clk_d4`` registers without a reset take
+there is free.
 
 Decimator
 ~~~~~~~~~
@@ -518,29 +521,49 @@ matching rule applies:
      - pred = pred + freq (coast at the held frequency), lop_count = lop_count
        + 1, and if lop_count + 1 >= lop_limit then lop = 1 and mode = SEED
 
-The seed adds two frequency steps because the seeded sample is two periods old
-by the time the prediction is used. The sample that is in unwrap at the seed
-edge was compared with a stale prediction, and SKIP passes it by. The estimate
-register loads e when the mode is RUN, the sample is valid and ``acq_count``
-was already 16 before the edge, and loads 0 otherwise. The phase words are
-therefore 0, and the samples pass unrotated, while the loop acquires, during a
-pilot gap and after loss of pilot.
+Every right-hand side is the value before the edge. The seed adds two frequency
+steps because the seeded sample is two periods old by the time the prediction
+is used. The sample that is in unwrap at the seed edge was compared with a
+stale prediction, and SKIP passes it by. The estimate register loads e when the
+mode is RUN, the sample is valid and ``acq_count`` was already 16 before the
+edge, and loads 0 otherwise. A restart at the same edge does not change this.
+The phase words are therefore 0, and the samples pass unrotated, while the loop
+acquires, during a pilot gap and after loss of pilot.
 
-Status ``acquiring`` is (mode is not RUN) or (``acq_count`` < 16). A restart
-request comes from an apply whose CONTROL restart bit is set and from each
-phase move of the top divider. It is set at an edge where ``ph4`` becomes 1 and
-held until the next such edge, and the ``clk_d4`` edge between them samples it
-into the estimator's settings copy. The loop filter and the scaler read ratios,
-timing scale, gains, preset frequency, loss-of-pilot limit and the restart
-request from this copy, a bank of ``clk_d4`` registers loaded from the active
+Status ``acquiring`` is (mode is not RUN) or (``acq_count`` < 16).
+
+A restart request comes from every load of the active set whose held CONTROL
+restart is set, by an apply or a reload, from the load that ends the core's
+reload request whatever CONTROL restart is, and from each phase move of the top
+divider. The request is set at an edge at which ``ph4`` becomes 1, or is forced
+to 1 by a sync, and held until the next such edge. The ``clk_d4`` edge between
+them samples it into the estimator's settings copy, and the loop filter
+restarts at the second ``clk_d4`` edge after the edge that set it.
+``restart_count`` counts the edges at which a phase move, or a load whose held
+CONTROL restart is set, sets the request. A restart that the end of a reload
+request alone raises is not counted.
+
+The loop filter and the scaler read ratios, timing scale, gains, preset
+frequency, loss-of-pilot limit and the restart request from the settings copy,
+a bank of ``clk_d4`` registers without a reset that loads from the active
 configuration at every ``clk_d4`` edge. The multipliers and shifters behind the
 settings are then timed in a ``clk_d4`` period, and every path from the core
 domain into the estimator is a register-to-register transfer in one core
 cycle, so no multicycle exception is needed. The cost is one ``clk_d4`` period
 of latency on a new setting and on a restart. ``pilot_min`` is the exception.
 The CORDIC compares it from the active set, so that path holds the 8-bit
-compare and is timed in one core cycle. The 8-bit wrapping ``restart_count`` counts the edges at which a request is
-set. A restart after a ``clk_d4`` reset is not counted.
+compare and is timed in one core cycle. ``restart_count`` is 8 bits wide and
+wraps.
+
+The ``clk_d4`` reset restarts the loop at every ``clk_d4`` edge while that
+domain is in reset, with the settings copy of the active set of that time.
+These restarts are not counted. After a core reset the load that ends the
+reload request, whether by the reload or by an apply whose load serves as the
+reload, raises a restart request whatever the held CONTROL restart is. The
+settings copy takes it even while the ``clk_d4`` domain is still in reset,
+because it has no reset. The loop then restarts with the reloaded PRESET_FREQ
+at the second ``clk_d4`` edge after the load edge and acquires as it does after
+an apply. That restart is counted only if the held CONTROL restart is set.
 
 Scaler and hand-off
 ~~~~~~~~~~~~~~~~~~~
@@ -718,7 +741,10 @@ pending half}.
 
    * - Edge
      - Action
-   * - Reset, or phase move of the partition divider
+   * - Reset
+     - The pending half, the buffered word and the incoming half are discarded.
+       ``lane_valid`` clears and ``lane_data`` is free.
+   * - Phase move of the partition divider
      - The pending half, the buffered word and the incoming half are discarded.
        The lane registers are unchanged (a move edge is never a load edge).
    * - Load edge, buffer full
@@ -837,7 +863,8 @@ Crossings
      - The words change one core cycle after a ``clk_d2`` edge and are captured
        at the next one, timed in one core cycle.
    * - clk_ring and clk_core
-     - Only the handshake signals cross, each through a two-stage synchronizer.
+     - Only the handshake signals and the ring's handshake reset cross, each
+       through a two-stage synchronizer.
        The held set and the status word are stable while they are sampled.
        These paths are bounded to one core period with clock latency ignored,
        and have no hold check.
@@ -904,7 +931,8 @@ Resets
 
 Every register inside the design has a synchronous reset or none, because the
 ASAP7 library has no scan flop with an asynchronous reset. Only the reset
-synchronizers see the raw resets. Datapath registers have no reset, and valids,
+synchronizers see the raw resets. They clear asynchronously, and a reset pulse
+needs no clock edge inside it. Datapath registers have no reset, and valids,
 counters and state machines have one.
 
 .. list-table::
@@ -922,14 +950,22 @@ counters and state machines have one.
        valid line is cleared. The active configuration returns to its reset
        values. After release the core requests the held set from the ring, and
        the lanes stay invalid until that load has landed. The estimator
-       restarts its acquisition. The ring side and its registers are
-       unaffected.
+       restarts at every ``clk_d4`` edge while the ``clk_d4`` logic is in
+       reset, and these restarts are not counted. The load that ends the
+       reload request raises a restart request whatever the held CONTROL
+       restart is, so the loop restarts once more with the reloaded
+       PRESET_FREQ. The ring side and its registers are unaffected.
    * - ``rst_ring_n``
-     - Resets the ring node's protocol state, the shadow registers, the pending
-       apply and the status copy. While it is asserted no ring transaction is
-       taken or forwarded. The held set takes the shadows' reset values only
-       once the request is low. The active configuration and all core traffic
-       are unaffected.
+     - Resets the shadow registers, the forwarding stage and the status copy.
+       While it is asserted no ring transaction is taken or forwarded. The
+       ring node's handshake state (the request, the pending apply, the held
+       set, the status acknowledge, the status request flag and the edge
+       detector of the status request) takes its reset from the ring's
+       handshake reset, a two-stage synchronizer of the ring reset in the ring
+       domain. The reset therefore acts on the request, the pending apply and
+       the held set at one ring edge, and the core is sent either the whole
+       held set or no request. The held set takes the shadows' reset values
+       only once the request is low. The active configuration and all core traffic are unaffected.
 
 The partition's reset input is a register at the top loaded from the core
 reset, and the partition registers it once more. The partitions therefore leave
