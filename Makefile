@@ -24,13 +24,13 @@ PART_CONFIG := flow/jc_subcarrier/config.mk
 TOP_CONFIG := flow/jc_top/config.mk
 
 .PHONY: ci test lock vectors model-test xcheck bench bench-part bench-top mutants \
-	synth-part place-part gpl-part views-part views-part-early floorplan-check early-part \
+	synth-part place-part gpl-part views-part views-part-early floorplan-check early-part reset-spread \
 	scan-part scan-top scan-case synth-top early-top partition-check clean \
 	flat-timing clock-report floorplan-figures own-inputs own-cases own-checks gds-case pictures signoff handoff \
 	flat-timing-case clock-report-case floorplan-figures-case scan-part-final divider-paths release
 
 # the test command
-ci: lock model-test vectors xcheck bench mutants gpl-part floorplan-check scan-part scan-case early-part views-part-early synth-top early-top gds-case
+ci: lock model-test vectors xcheck reset-spread bench mutants gpl-part floorplan-check scan-part scan-case early-part views-part-early synth-top early-top gds-case
 
 gds-case:
 	sh tests/run_gds_partition_case.sh
@@ -51,6 +51,10 @@ vectors:
 
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
+
+# asynchronous reset assertion reaching the ring node's and the core's registers at different edges
+reset-spread:
+	bash tests/reset_spread/run_reset_spread.sh
 
 # testbench on the RTL, both levels
 bench: bench-top bench-part
@@ -230,7 +234,7 @@ scan-part-final: final-part
 
 own-cases: gds-case flat-timing-case clock-report-case floorplan-figures-case scan-case
 
-OWN_CHECKS := flat-timing clock-report floorplan-figures xcheck scan-part-final scan-top own-cases
+OWN_CHECKS := flat-timing clock-report floorplan-figures xcheck reset-spread scan-part-final scan-top own-cases
 
 own-checks: $(OWN_CHECKS)
 

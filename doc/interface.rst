@@ -622,6 +622,8 @@ Where requests meet
    * - ``rst_ring_n`` during a handshake
      - The reset acts on ``req``, the pending apply and the held set at one
        ring edge, so the core is sent either the whole held set or no request.
+       An apply that starts at one of the two ring edges before that edge is
+       sent whole and lands.
        The status copy is cleared, and the active set is kept. A load already
        pending in the core completes with the held set, because the held set
        takes its reset values only once ``req`` is low.
