@@ -109,7 +109,6 @@ class RingNode:
 
         # handshakes, reset a whole number of ring edges after the ring reset
         if self.handshake_rst:
-            self.apply_pending = int(write_apply)
             self.sack = 0
             self.status_wanted = 1
             # held changes only once the core can no longer be sampling it
@@ -127,8 +126,6 @@ class RingNode:
                     self.req = 1
             elif self.req and ack_s:
                 self.req = 0
-            if write_apply:
-                self.apply_pending = 1
 
             # status handshake
             if sreq_s and not self.sack:
@@ -138,10 +135,13 @@ class RingNode:
             elif not sreq_s:
                 self.sack = 0
 
-        # shadows, forwarding and the status copy take the ring reset itself
+        # shadows, the pending apply, forwarding and the status copy take the ring reset itself
         if reset:
             self.shadow = list(RESET_REGISTERS)
+            self.apply_pending = 0
             self.status = 0
+        elif write_apply:
+            self.apply_pending = 1
         elif valid and own and write and index != APPLY:
             self.shadow[index] = data & REGISTER_MASKS[index]
 

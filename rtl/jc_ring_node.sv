@@ -239,8 +239,8 @@ module jc_ring_node (
 
   // handshake reset
   // ring_rst is asserted asynchronously and reaches its flops at different times. The state that
-  // the core samples takes its reset from this register instead, so that req, the pending apply
-  // and the held set all see a ring reset at one edge.
+  // the core samples takes its reset from this register instead, so that req and the held set see
+  // a ring reset at one edge.
   jc_sync u_handshake_rst_sync (
     .clk (clk),
     .d   (ring_rst),
@@ -265,11 +265,15 @@ module jc_ring_node (
   assign start_reload = idle && !apply_pending && reload_s;
   assign apply_busy = req || ack_s || apply_pending;
 
-  // an APPLY taken in the first ring cycles after release waits for the handshake reset to end
+  // The pending apply is a single register whose old value serves req and the held set alike, so
+  // it may take the ring reset directly. An APPLY taken while the handshake reset is still asserted
+  // then stays pending.
   always_ff @(posedge clk) begin
-    if (write_apply) begin
+    if (ring_rst) begin
+      apply_pending <= 1'b0;
+    end else if (write_apply) begin
       apply_pending <= 1'b1;
-    end else if (handshake_rst || start_apply) begin
+    end else if (start_apply) begin
       apply_pending <= 1'b0;
     end
   end
