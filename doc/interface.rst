@@ -304,17 +304,16 @@ reset first operates normally at edge r+2.
    * - Ring transactions
      - The first transaction taken is the one registered at ring edge q+2. The
        one at q+1 is neither taken nor forwarded.
-   * - Handshake state (``req``, the pending apply, the held set, the status
-       acknowledge, the status request flag and the edge detector of the
-       status request)
+   * - Handshake state (``req``, the held set, the status acknowledge, the
+       status request flag and the edge detector of the status request)
      - Reset at every ring edge from the third after ``rst_ring_n`` is
        asserted to q+3, and operates normally from q+4. An APPLY taken at
        q+2 or q+3 stays pending and starts at q+4 or later.
 
 The handshake state is reset by the ring's handshake reset, which is the ring
 reset passed through a two-stage synchronizer in the ring domain. The shadows,
-the forwarding stage and the status copy are reset directly by the ring
-domain's reset.
+the pending apply, the forwarding stage and the status copy are reset directly
+by the ring domain's reset.
 
 While ``rst_core_n`` is asserted, the sample and pilot valids are 0, the SRAM
 read and write enables are 0, the valid line is cleared, ``est_strobe`` is 0,
@@ -620,11 +619,11 @@ Where requests meet
    * - Status change during a status transfer
      - Sent by the next transfer.
    * - ``rst_ring_n`` during a handshake
-     - The reset acts on ``req``, the pending apply and the held set at one
-       ring edge, so the core is sent either the whole held set or no request.
-       An apply that starts at one of the two ring edges before that edge is
-       sent whole and lands.
-       The status copy is cleared, and the active set is kept. A load already
+     - The reset acts on ``req`` and the held set at one ring edge, so the
+       core is sent either the whole held set or no request. An apply that
+       starts at one of the two ring edges before that edge is sent whole and
+       lands. The pending apply and the status copy are cleared, and the
+       active set is kept. A load already
        pending in the core completes with the held set, because the held set
        takes its reset values only once ``req`` is low.
    * - ``rst_core_n`` during a handshake, or an apply while the core is in

@@ -956,16 +956,18 @@ counters and state machines have one.
        restart is, so the loop restarts once more with the reloaded
        PRESET_FREQ. The ring side and its registers are unaffected.
    * - ``rst_ring_n``
-     - Resets the shadow registers, the forwarding stage and the status copy.
-       While it is asserted no ring transaction is taken or forwarded. The
-       ring node's handshake state (the request, the pending apply, the held
+     - Resets the shadow registers, the pending apply, the forwarding stage
+       and the status copy. While it is asserted no ring transaction is taken
+       or forwarded. The ring node's handshake state (the request, the held
        set, the status acknowledge, the status request flag and the edge
        detector of the status request) takes its reset from the ring's
        handshake reset, a two-stage synchronizer of the ring reset in the ring
-       domain. The reset therefore acts on the request, the pending apply and
-       the held set at one ring edge, and the core is sent either the whole
-       held set or no request. The held set takes the shadows' reset values
-       only once the request is low. The active configuration and all core traffic are unaffected.
+       domain. The reset therefore acts on the request and the held set at one
+       ring edge, and the core is sent either the whole held set or no
+       request. The pending apply is one register whose value before the edge
+       serves both. The held set takes the shadows' reset values only once the
+       request is low. The active configuration and all core traffic are
+       unaffected.
 
 The partition's reset input is a register at the top loaded from the core
 reset, and the partition registers it once more. The partitions therefore leave
