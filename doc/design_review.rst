@@ -268,6 +268,73 @@ checks before work began.
      - ``make start-check`` in release run 27: the start's 11 and the
        partition's 15 layout figures equal run 25's
 
+Reset defects of release 1.3
+----------------------------
+
+Four defects of the top's reset handling were found at the ports and by reading
+the crossings after release 1.3. Each mend was checked against every other
+register that a reset synchronizer's output feeds and whose state crosses to
+another domain. The top was then laid out again from its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RD-1
+     - A reload with the held CONTROL restart set lands before the ``clk_d4``
+       domain leaves a core reset. The ``clk_d4`` restart copy was cleared in
+       that reset, so the request was dropped and the loop ran from the reset
+       preset 0. A pilot of 0.2 turn per ``clk_d4`` period was never locked.
+     - serious
+     - The restart copy has no reset and takes every request.
+     - core_reset run, four 200 ns core resets released after each phase of
+       ``ph4``; fails on release 1.3 after the releases at phases 0 and 1
+   * - RD-2
+     - After a core reset with CONTROL restart 0, nothing restarted the loop
+       once the reload had landed, so the held PRESET_FREQ was never used.
+     - serious
+     - The load that ends a reload request raises a restart whatever CONTROL
+       restart is. Only restarts that CONTROL restart or a phase move asks for
+       are counted.
+     - core_reset run, two core resets after an apply with CONTROL restart
+       0; fails on release 1.3 after both
+   * - RD-3
+     - A core reset cleared the status request and the status word register
+       whatever the ring was doing. STATUS then showed 0x000, a word the core
+       never held, and a short reset left STATUS at a stale word with the
+       core's word never sent again.
+     - serious
+     - The status word register has no reset and loads only from an idle
+       channel. A core reset neither clears the request nor starts a transfer.
+       The request is cleared only when the core reset and the ring's
+       handshake reset are both seen, as at power-on, and no transfer starts
+       while the ring's handshake reset is seen.
+     - core_reset run, ten 40 ns core resets from 1 to 19 core cycles after
+       a status request and one one-cycle reset; the four-state check's STATUS
+       reads; the reset spread simulation's core runs
+   * - RD-4
+     - ``ring_rst`` is asserted asynchronously and was the synchronous reset of
+       ``req`` and the held set. Reaching the held set before the edge that
+       starts an apply and ``req`` after it, it sent the core a torn held set.
+     - serious
+     - ``req`` and the held set take their reset from a two-stage register
+       of ``ring_rst`` in the ring domain and act at one edge. The pending
+       apply keeps ``ring_rst``, because it is one register whose value before
+       the edge serves both. On the core side
+       a reset that reaches ``ack``, the reload request, the status request or
+       the status word register at different edges leaves a state that the
+       reload, which follows every core reset, or the next status transfer
+       repairs, and the ring never changes the held set while ``req`` or the
+       synchronized ``ack`` is high. That side needs no change.
+     - reset spread simulation (``make reset-spread``), fails on release 1.3
+       in 60 of 156 runs; ring_reset run, one-edge ring resets with status
+       requests raised in the handshake reset and APPLY at q+2 and q+3
+
 Surviving mutants
 -----------------
 

@@ -2,7 +2,7 @@
 
 module jc_tb;
 
-  localparam int CORE_DEPTH = 8192;
+  localparam int CORE_DEPTH = 16384;
   localparam int RING_DEPTH = 8192;
   localparam int LANES = 4;
   localparam int MAX_ERRORS = 8;

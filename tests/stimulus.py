@@ -162,6 +162,22 @@ class Stimulus:
         self.window = (first, last)
 
 
+def joined(parts):
+    # each part keeps its own noise, so the first part's vectors are those it has alone
+    stim = Stimulus(core_cycles=sum(part.core_cycles for part in parts), seed=0)
+    start = 0
+    for part in parts:
+        edge = start // RING_RATIO
+        for port, column in part.core.items():
+            stim.core[port][start:start + part.core_cycles] = column
+        for port, column in part.ring.items():
+            stim.ring[port][edge:edge + part.ring_cycles] = column
+        start += part.core_cycles
+    stim.compare_start = parts[0].compare_start
+    stim.ring_compare_start = parts[0].ring_compare_start
+    return stim
+
+
 def base_settings(ratios=(1.0371, -0.7519, 0.5113, 1.4987), offsets=(34, 40, 50, 60), kp=2, ki=6,
                   preset=0, timing_scale=0.2617, lop_limit=8, pilot_min=0, enable=1, restart=1):
     settings = []

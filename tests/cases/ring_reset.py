@@ -1,5 +1,5 @@
-from stimulus import (APPLY, OFFSET, RATIO, STATUS, Stimulus, base_settings, preset_for,
-                      sine_jitter)
+from stimulus import (APPLY, CONTROL, OFFSET, RATIO, RING_RATIO, STATUS, Stimulus, base_settings,
+                      joined, preset_for, sine_jitter)
 
 PILOT_TURNS = 0.05
 SETTINGS = base_settings(preset=preset_for(PILOT_TURNS))
@@ -8,10 +8,35 @@ PROBES = True
 # one ring edge of ring reset each, with a divider move a few core cycles ahead of it, so that some
 # status requests rise while the ring's handshake is still in reset
 SHORT_RESETS = tuple(360 + 30 * index for index in range(8))
+FIRST_CYCLES = 6000
+
+# the apply part starts a multiple of 20 core edges in, with its own div_sync pulse 4 edges later, so
+# that its clk_d2, clk_d4 and ring edges fall as after a power-on
+SYNC = 4
+APPLY_START = FIRST_CYCLES
+APPLY_CYCLES = 4200
+OFFSETS = (34, 40, 50, 60)
+RESET_OFFSETS = [34] * 4
+
+# one-edge ring resets, each released before ring edge q = reset + 1, and the ring edges after q at which
+# APPLY loads the reset shadows
+DISABLING_APPLIES = ((80, 3), (200, 2))
+ENABLING_RESET = 320
+ENABLE_WRITE = 2
+ENABLING_APPLY = 3
+READ_EDGES = 12
 
 
 def build():
-    stim = Stimulus(core_cycles=6000, seed=104)
+    return joined([mid_traffic_part(), apply_part()])
+
+
+def check(stim, result):
+    return mid_traffic_problems(result) + apply_problems(result)
+
+
+def mid_traffic_part():
+    stim = Stimulus(core_cycles=FIRST_CYCLES, seed=104)
     edge = stim.power_on(sync_at=4, core_release=40, ring_release=2)
     edge = stim.configure(edge, SETTINGS)
 
@@ -50,11 +75,11 @@ def build():
     return stim
 
 
-def check(stim, result):
+def mid_traffic_problems(result):
     problems = []
     if result.valid_lane_cycles(800, 3400) != 4 * 2600:
         problems.append("the lanes were interrupted around a ring reset")
-    held_back = [cycle for cycle, probe in enumerate(result.probes)
+    held_back = [cycle for cycle, probe in enumerate(result.probes[:FIRST_CYCLES])
                  if probe["ring_handshake_rst"] and probe["ring_status_request"] and not probe["ring_status_ack"]]
     if not any(cycle >= 10 * SHORT_RESETS[0] for cycle in held_back):
         problems.append("no status request reached the ring while its handshake was in reset")
@@ -62,4 +87,63 @@ def check(stim, result):
     reads = dict(result.ring_reads(STATUS))
     if not reads.get(last_edge, 0) & 1:
         problems.append(f"STATUS at ring edge {last_edge} does not show the configuration valid")
+    return problems
+
+
+# applies right after one-edge ring resets
+
+def apply_part():
+    stim = Stimulus(core_cycles=APPLY_CYCLES, seed=116)
+    stim.sync(SYNC)
+    stim.configure(4, SETTINGS)
+    stim.samples(0, stim.core_cycles)
+    stim.pilot(0, stim.core_cycles, PILOT_TURNS, sine_jitter(0.02, 190.0))
+
+    # an apply of the reset shadows turns the lanes off
+    for reset, apply in DISABLING_APPLIES:
+        stim.ring_reset(reset, reset + 1)
+        stim.ring_write(reset + 1 + apply, APPLY, 0)
+        for edge in range(reset + 2 + apply, reset + 2 + apply + READ_EDGES):
+            stim.ring_read(edge, STATUS)
+        stim.ring_read(reset + 20, CONTROL)
+        stim.configure(reset + 40, SETTINGS)
+
+    # enable applied with the other shadows at reset
+    stim.ring_reset(ENABLING_RESET, ENABLING_RESET + 1)
+    stim.ring_write(ENABLING_RESET + 1 + ENABLE_WRITE, CONTROL, 1)
+    stim.ring_write(ENABLING_RESET + 1 + ENABLING_APPLY, APPLY, 0)
+    for edge in range(ENABLING_RESET + 2 + ENABLING_APPLY, ENABLING_RESET + 2 + ENABLING_APPLY + READ_EDGES):
+        stim.ring_read(edge, STATUS)
+    stim.ring_read(ENABLING_RESET + 20, OFFSET + 3)
+    return stim
+
+
+def apply_problems(result):
+    problems = []
+    start = APPLY_START
+    end = start + APPLY_CYCLES
+    probes = result.probes
+    status = dict(result.ring_reads(STATUS))
+
+    for reset, apply in DISABLING_APPLIES + ((ENABLING_RESET, ENABLING_APPLY),):
+        edge = start // RING_RATIO + reset + 1 + apply + READ_EDGES
+        if status.get(edge) is None or (status[edge] >> 3) & 1:
+            problems.append(f"apply_busy still set at ring edge {edge}, STATUS {status.get(edge)}")
+
+    # these land with enable 0 and the reset offsets
+    for reset, apply in DISABLING_APPLIES:
+        before = start + 10 * reset
+        after = start + 10 * (reset + 20)
+        if probes[before]["offsets"] != list(OFFSETS) or probes[after]["offsets"] != RESET_OFFSETS:
+            problems.append(f"the apply at q+{apply} did not load the reset offsets")
+        if result.valid_lane_cycles(after + 100, start + 10 * (reset + 40)) != 0:
+            problems.append(f"lanes still valid after the apply at q+{apply} cleared enable")
+
+    # the last lands with enable 1 and the reset offsets
+    before = start + 10 * ENABLING_RESET
+    after = start + 10 * (ENABLING_RESET + 20)
+    if probes[before]["offsets"] != list(OFFSETS) or probes[after]["offsets"] != RESET_OFFSETS:
+        problems.append(f"the apply at q+{ENABLING_APPLY} did not load the reset offsets")
+    if result.valid_lane_cycles(after + 100, end) != 4 * (end - after - 100):
+        problems.append(f"lanes not full after the apply at q+{ENABLING_APPLY} set enable")
     return problems
