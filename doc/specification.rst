@@ -1264,55 +1264,38 @@ partition. Each cluster holds the mix below, all LVT.
    * - TIELOx1
      - 1
 
-That is 304 cells, 1.23% of the top's 24,792 placed cells without fill, decap
-and tap cells. Every input of a cluster, the flops' clock pins among them, is
+That is 304 cells, 1.21% of the top's 25,064 placed cells without fill, decap
+and tap cells at the spare stage. Every input of a cluster, the flops' clock pins among them, is
 tied low through the cluster's TIELOx1, every output is left open, and each
 spare cell and tie net is marked do-not-touch. Names begin with ``spare_`` and
 the cluster's number. The spare flops have no scan input, so no chain misses
 them, and a flop with its clock tied low never changes, which sign-off's timing
 and structure checks accept without an entry. No top cell is farther than
-17.0 um from the middle of its nearest cluster
+16.6 um from the middle of its nearest cluster
 (``scripts/spare_distance.py`` on the spare stage of the release run). The
 partitions carry no spare cells, since adding them needs a partition rebuild.
 
 The spares are inserted on the routed top as a stage of their own
-(``flow/scripts/top/spare_cells.tcl``). Each cell goes to the free sites
-nearest its cluster's point, with one site kept free on either side, and only
-the fill and decap cells under it are removed. No placed cell moves. The tie
-nets are routed incrementally in the same session and the gaps are filled
-again.
+(``flow/scripts/top/spare_cells.tcl``), ahead of the routed ECO rounds, which
+repair timing around them. Each cell goes to the free sites nearest its
+cluster's point, with one site kept free on either side, and only the fill and
+decap cells under it are removed. No placed cell moves. The tie nets are
+routed incrementally in the same session and the gaps are filled again.
 
 Change CR-1 as an ECO
 ---------------------
 
-The pilot level qualifier was added after release 1.2 as an ECO on the
-release's routed top, so that the partitions' layouts and views stay those of
-release 1.2. The top's RTL in the repository is the changed RTL. Its start
-database is release 1.2's routed top, built by ``make start`` from the
-release's own commit ``3e6cb39`` at 14 threads, which gives run 25's layout
-exactly. The stages that follow it are the spare cells above and the patch
-below, each in one OpenROAD session.
-
-The functional patch ``eco/cr1_patch.tcl`` adds the cells of the change and
-changes connections, each group commented with the RTL that it implements. It
-reads register outputs and ports of the start, and puts gates ahead of
-register data pins and one clock-gate enable, keeping each old net as one
-input. The 28 new registers take the names that synthesis gives the new RTL,
-and each is a scan flop on the clock net of the start register that it goes
-ahead of in that register's scan chain. The patch adds 113 cells.
-
-In the same session the start's cells and nets are marked do-not-touch, new
-cells go into free sites near the pins that they connect to, and repair adds
-buffers and delay cells only (slew and capacitance, setup at SS and hold at FF
-to a margin of 10 ps). The fill under new cells is removed and the gaps are
-filled again. Global routing runs incrementally. The detailed router then
-routes every signal net again on those guides, because with the other wires
-left in place it stopped at 229 violations beside the new cells (run record
-"Change CR-1 as an ECO"). Placement is therefore the start's, but the wires of
-nets that the change does not touch can differ from release 1.2's. The sign-off
-configuration's ``[frozen]`` table holds placement, pins, pin order, outline
-and ports to the start, and its nets_rerouted figure counts the nets whose
-wires changed.
+The pilot level qualifier was first added after release 1.2 as an ECO on the
+release's routed top, so that the partitions' layouts and views stayed those
+of release 1.2. That ECO built release 1.3. Its start database was release
+1.2's routed top, built from the release's own commit ``3e6cb39`` at 14
+threads, and its functional patch ``eco/cr1_patch.tcl`` added 113 cells, the
+28 new registers among them as scan flops in the start's chains, with repair
+by new cells only and routing in one session (run record "Change CR-1 as an
+ECO"). The top is now laid out from its RTL, which carries the change, so that
+flow (``flow/start.mk``, ``flow/cr1.mk``, ``flow/scripts/top/cr1_eco.tcl`` and
+the patch) is no longer part of the build. It is kept in the tree and runs at
+commit ``85e1589``.
 
 Size
 ----
