@@ -352,10 +352,18 @@ bench, with the same draws (top 29 of 30 and 20 of 20, partition 30 of 30 and
 20 of 20), and once more on the top with ``--seed 2``, a draw of its own. That
 draw first let a mutant of the new logic survive (the ring reset not reaching
 the shadow ``pilot_min``), and the pilot_fade run now ends with a ring reset and
-LOP_LIMIT reads that catch it. It still leaves 26 of 30 and 19 of 20, with
-survivors in logic older than the change: a valid-line constant, the CORDIC's
-``phase[0]``, a phase interpolator reset, the gearbox, and the status edge
-detect of ``jc_ring_node``. They have no better test yet.
+LOP_LIMIT reads that catch it.
+
+With the mends of the reset defects the default draw first let the handshake
+reset's gate on the ring's status take survive (``!handshake_rst`` stuck at 1).
+The ring_reset run now raises status requests while the handshake is in reset,
+and its STATUS reads catch it. On commit ``9ad138b`` the top's default draw
+catches 29 of 30 and 20 of 20, the SRAM write clock being the survivor, and the
+``--seed 2`` draw 26 of 30 and 19 of 20. That draw's survivors are in logic
+older than both changes: a valid-line constant, the CORDIC's ``phase[0]``, a
+phase interpolator reset and the gearbox, which have no better test yet, and
+the status edge detect of ``jc_ring_node`` (``sreq_s_d`` stuck at 0), answered
+below.
 
 Two mutants are caught only by the scan_capture run, which runs the block with
 the test clock multiplexers passing ``clk_core``. The test select of
@@ -382,3 +390,9 @@ bench that refers inside the design, so it was not kept. The release latency of 
        both come from registers that change only at rising edges and the read
        address stays at least two entries away. No cycle-level test can tell
        the two apart.
+   * - Ring status edge detect stuck at 0
+     - The ring then copies the status word at every ring edge of a request
+       instead of the first. The core holds the word stable from its request
+       until it sees the acknowledge, and the acknowledge is raised at the
+       first copy either way, so every copy is the same word and STATUS cannot
+       differ.
