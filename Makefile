@@ -206,6 +206,9 @@ pictures: final-part final-top
 	  openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/placement_image.tcl
 	LAYOUT_ODB=$(PART_RESULTS)/5_1_grt.odb LAYOUT_PNG=runs/jc_subcarrier_congestion.png LAYOUT_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/congestion_image.tcl
+	LAYOUT_ODB=$(TOP_FINAL)/6_final.odb LAYOUT_PNG=runs/jc_top_spares.png LAYOUT_UNITS=jc_top_spares \
+	  LAYOUT_KEY=runs/jc_top_spares.txt LAYOUT_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/placement_image.tcl
 	LAYOUT_ODB=$(TOP_RESULTS)/5_1_grt.odb LAYOUT_PNG=runs/jc_top_congestion.png LAYOUT_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit scripts/congestion_image.tcl
 

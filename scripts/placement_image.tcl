@@ -26,13 +26,10 @@ set units(jc_top) {
   {8 #ffa500 orange "ring node" {u_ring_node[./]*}}
   {12 #ffc0cb pink config {u_config[./]*}}
 }
-# the top's change CR-1 and spare cells alone, with the partitions for orientation
-set units(jc_top_cr1) {
+# the top's spare cells alone, with the partitions for orientation
+set units(jc_top_spares) {
   {7 #0000ff blue partitions {u_sc0 u_sc1 u_sc2 u_sc3}}
   {2 #00ffff cyan "spare cells" {spare_*}}
-  {4 #ff0000 red "change CR-1" {eco_cr1_* u_ring_node.shadow_pilot_min* u_ring_node.held_pilot_min*
-    u_config.pilot_min* u_config.pilot_low* u_cordic.low_group* {u_config.sdata\\\[11\\\]*}
-    {u_ring_node.status_copy\\\[11\\\]*}}}
 }
 if {[info exists ::env(LAYOUT_UNITS)]} {
   set design $::env(LAYOUT_UNITS)
@@ -92,9 +89,9 @@ proc followed {iterm} {
     && [[$iterm getMTerm] getName] ni {SI SE}}]
 }
 
-# The change's cells are all named, and the cells around them belong to the start.
+# spare cells are all named and drive nothing
 set frontier [lmap inst $members { expr {[[$inst getMaster] isBlock] ? [continue] : $inst} }]
-if {$design eq "jc_top_cr1"} {
+if {$design eq "jc_top_spares"} {
   set frontier {}
 }
 for {set index 0} {$index < [llength $frontier]} {incr index} {
