@@ -9,68 +9,75 @@ chip must provide, what it receives and what the hand-off views contain. The
 port timing at cycle level and the register map are those of the interface
 document.
 
-The notes describe release 1.3, which is release 1.2 with change CR-1, a pilot
-level qualifier, taken as an ECO on release 1.2's routed top. Release 1.2 was
-built by run 25 with ``make release`` from a clean clone of commit
-``3e6cb39``. Both levels passed their whole sign-off runs in run 25, and
-``signoff run --release`` passed at both levels on the same build. The
-project's flat timing, its clock report and every hand-off check passed as
-well, and the make ended without an error. Each figure below names the run
-that gave it.
+The notes describe release 1.4, which is release 1.3 with four reset defects
+of the top mended in its RTL and the top laid out again from that RTL. Release
+1.4 is built by run 30 with ``make release THREADS=14`` from a clean clone.
+Both levels pass their whole sign-off runs and ``signoff run --release`` on
+that build, and the project's flat timing, its clock report and every hand-off
+check pass as well. Each figure below names the run that gave it.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-Release 1.3 treats a pilot group whose level is below a programmable minimum
-as an invalid group, so that the loop coasts through a pilot fade instead of
-following its noise. The level and its scale are those of the specification,
-Pilot level qualifier. The change is seen at two registers (interface
-document, Register map):
+Release 1.4 changes no port, register or field. Its four mends (design
+review, Reset defects of release 1.3) are seen at the ports only around a
+reset, with the exact cycles given in the interface document, sections Resets,
+Apply and reload and Status return.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 30 40
+   :widths: 18 41 41
 
-   * - Register
-     - Bits
-     - Release 1.2
+   * - Case
      - Release 1.3
-   * - LOP_LIMIT (0x00F)
-     - [15:8]
-     - Reserved. Reads 0, and writes are ignored.
-     - ``pilot_min``, read and write, reset 0
-   * - STATUS (0x002)
-     - [4]
-     - Reads 0.
-     - ``pilot_low``, read only, reset 0
+     - Release 1.4
+   * - Core reset, estimator
+     - The loop restarts with the reloaded PRESET_FREQ only if the held
+       CONTROL restart is set and the reload lands after the ``clk_d4``
+       domain has left reset. Otherwise it runs from the reset preset 0.
+     - The load that ends the reload restarts the loop with the reloaded
+       PRESET_FREQ whatever CONTROL restart is, also when it lands while the
+       ``clk_d4`` domain is still in reset. The restart is counted in
+       restart_count only if the held CONTROL restart is set.
+   * - Core reset, status channel
+     - The reset clears the status request and the status word register.
+       STATUS can show 0x000, a word that the core never held, or keep a stale
+       word after a short reset.
+     - The reset clears neither. A transfer in flight completes, none starts
+       during the reset, and STATUS keeps the last word taken.
+   * - Ring reset, handshake
+     - ``req`` and the held set take the asynchronously asserted ring reset
+       directly, so it can reach them at different edges and send the core a
+       torn held set.
+     - ``req``, the held set and the status handshake take a two-stage
+       register of the ring reset. With ``rst_ring_n`` high before ring edge
+       q, they are reset from the third ring edge after the assertion to q+3
+       and run from q+4. An APPLY taken at q+2 or q+3 stays pending. The
+       shadows, the pending apply, the forwarding stage and the status copy
+       keep the direct ring reset.
 
-LOP_LIMIT[15:8] is no longer ignored, so software must write it as 0 to keep
-release 1.2's behaviour. With ``pilot_min`` 0 no group is ever low. Bits
-[31:16] still read 0. STATUS ``pilot_low`` is set by a low pilot group and
-cleared by the load of the next apply. It reaches STATUS through the status
-handshake, like the other bits that the core returns (interface document,
-Status return).
+The wait before STATUS is polled after a core reset alone is given under Reset
+sequence.
 
-The partition was not rebuilt. Its layout and its GDS, LEF and Liberty views
-are those of release 1.2, unchanged, and the release run compares them with
-run 25's by script (``make start-check``).
+The partition is not rebuilt. Its layout and its GDS, LEF and Liberty views
+are those of release 1.2, and the release run compares them with run 25's by
+script (``make partition-check``, 15 figures, none differ).
 
-The top keeps release 1.2's ports, pins, pin order and outline, which the
-frozen check of its sign-off holds to release 1.2's routed top. The change's
-cells are placed in free sites of that layout (specification, Change CR-1 as
-an ECO). The top also gains 304 spare cells in 19 clusters for a metal-only
-fix (specification, Spare cells). Its netlist, SPEF and GDS, its own LEF and
-Liberty views and its resolved constraints are therefore new.
+The top keeps its ports, outline and pin places, and is laid out again from
+its RTL. Its netlist, SPEF and GDS, its own LEF and Liberty views and its
+resolved constraints are therefore new. It carries 304 spare cells in 19
+clusters for a metal-only fix (specification, Spare cells).
 
-Release 1.2 is still built from its own commit::
+Earlier releases are built from their own commits, release 1.3 from
+``85e1589`` and release 1.2 from ``3e6cb39``, for example::
 
-   git checkout 3e6cb39
+   git checkout 85e1589
    make release THREADS=14
 
-The thread count must be 14, because the placement repeats run 25's only at
-the count that built it. The ``make release`` of release 1.3 builds release
-1.2's top from that commit itself, so the commit must be present in the
-checkout.
+The thread count must be 14, because a placement repeats only at the count
+that built it. The ``make release`` of release 1.3 builds release 1.2's top
+from ``3e6cb39`` itself as the start of its ECO, so that commit must be
+present in the checkout.
 
 Sign-off
 --------
@@ -85,30 +92,23 @@ Sign-off
    * - ``jc_top``, release 1.2 (run 25)
      - +35.5 ps
      - +18.2 ps
-   * - ``jc_top``, release 1.3 (run 27)
-     - +30.5 ps
-     - +8.1 ps
-   * - ``jc_subcarrier``, both releases (runs 25 and 27)
+   * - ``jc_top``, release 1.4 (run 30)
+     - +9.8 ps
+     - +11.1 ps
+   * - ``jc_subcarrier``, releases 1.2 to 1.4 (runs 25 and 30)
      - +26.1 ps
      - +8.5 ps
 
-In release 1.2 the top's worst setup path runs from the ``div_sync`` input to
-``u_divider.sync_1``. Its worst hold path at FF runs between two of its own
-registers (``u_handoff.est_phase[0]`` to
-``u_delay_line.partition_data[103]``). The worst hold path that ends on an
-SRAM (``u_sram1``, +19.8 ps) rests on the SRAM's typical-only model, so that
-slack is an estimate. The partition's figures are those of the layout that
-release 1.3 keeps, and its worst setup path at SS is its ``clk_d2_out`` window
-(see Clocks). The project's flat timing of release 1.2 (run 25), which times
-both routed levels together, gives +38.7 ps of setup at SS and +8.5 ps of hold
-at FF.
-
-In release 1.3 (run 27) the top's worst setup path at SS runs from
-``u_config.offset[7]`` to ``u_sram1`` ``raddr_in[5]``, and its worst hold path
-at FF is a path of the change, from ``u_ring_node.shadow_pilot_min[7]`` to
-``u_ring_node.held_pilot_min[7]``. The flat timing of run 27 gives +30.5 ps of
-setup at SS and +8.1 ps of hold at FF, and the latest partition input arrives
-at 298.6 ps of its 350 ps budget (``u_sc3``).
+In release 1.4 (run 30) the top's worst setup path at SS runs from
+``u_config.offset[15]`` to ``u_delay_line.valid_delay_1[2]``, and its worst
+hold path at FF from ``u_handoff.est_phase[33]`` to the scan input of
+``u_delay_line.partition_data[68]``. Paths that end on an SRAM rest on its
+typical-only model, so their slacks are estimates. The partition's figures are
+those of the layout that every release since 1.2 keeps, and its worst setup
+path at SS is its ``clk_d2_out`` window (see Clocks). The project's flat
+timing, which times both routed levels together, gives +9.8 ps of setup at SS
+and +8.5 ps of hold at FF in run 30, against +38.7 ps and +8.5 ps for release
+1.2 (run 25).
 
 Pins
 ----
@@ -120,9 +120,9 @@ partitions with lane 0 at the north, and the ring pins on the north edge above
 the west strip. The partition has its inputs and its scan outputs on the west
 edge and drives its lane word and ``clk_d2_out`` on the east edge, all on M4.
 
-The tables are written by ``make pin-maps`` from the routed databases. Written
-again from run 25's databases, they came out unchanged. Release 1.3 keeps
-every pin of both levels, so the tables hold for it as well.
+The tables are written by ``make pin-maps`` from the routed databases of
+release 1.4 (run 30). They equal those of releases 1.2 and 1.3, because the top
+keeps its ports, outline and pin places and the partition keeps its layout.
 
 .. include:: pins_jc_top.rst
 
@@ -149,7 +149,7 @@ Clocks
      - The chip control clock, asynchronous to ``clk_core``. Replaced inside
        the block by ``clk_core`` in ``shift`` mode.
 
-The pin places are those of run 25's hand-off LEF, which release 1.3 keeps.
+The pin places are those of the hand-off LEF of release 1.4 (run 30).
 
 The block makes ``clk_d4`` and ``clk_d2`` itself and drives no clock out.
 Inside, each partition receives ``clk_core`` on its west pin and returns its
@@ -169,73 +169,73 @@ registers must therefore be timed against these arrivals:
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Mean arrival at the top's registers, release 1.2 (run 25, sign-off)
+   * - Mean arrival at the top's registers, release 1.4 (run 30, sign-off)
      - SS
      - TT
      - FF
    * - ``clk_core``, ``func``
-     - 419.3 ps
-     - 324.2 ps
-     - 269.1 ps
+     - 416.3 ps
+     - 322.3 ps
+     - 267.7 ps
    * - ``clk_core``, ``shift``
-     - 403.9 ps
-     - 308.6 ps
-     - 253.6 ps
+     - 409.6 ps
+     - 312.9 ps
+     - 257.0 ps
    * - ``clk_d4``
-     - 392.1 ps
-     - 295.9 ps
-     - 241.0 ps
+     - 414.7 ps
+     - 311.7 ps
+     - 252.7 ps
    * - ``clk_d2`` (lane registers)
-     - 432.3 ps
-     - 339.1 ps
-     - 288.8 ps
+     - 432.6 ps
+     - 339.8 ps
+     - 289.5 ps
    * - ``clk_ring``
-     - 247.5 ps
-     - 178.1 ps
-     - 140.0 ps
+     - 250.2 ps
+     - 180.6 ps
+     - 142.3 ps
 
 The insertion across the hierarchy, from the corner pin to every register of
 the top and of the four partitions, is that of the flat clock report of release
-1.2 (run 25):
+1.4 (run 30):
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Flat insertion, release 1.2 (run 25)
+   * - Flat insertion, release 1.4 (run 30)
      - SS
      - FF
      - Limit
    * - ``clk_core``, latest register or SRAM clock pin
-     - 480.3 ps
-     - 313.2 ps
+     - 475.5 ps
+     - 317.0 ps
      - 595 ps
    * - ``clk_core``, register arrivals from earliest to latest
-     - 397.2 to 448.2 ps
-     - 245.0 to 291.6 ps
+     - 381.2 to 442.1 ps
+     - 232.8 to 294.5 ps
      - 100 ps apart
    * - ``clk_d4``, latest register
-     - 431.0 ps
-     - 268.8 ps
+     - 452.9 ps
+     - 278.2 ps
      - 714 ps
    * - ``clk_d2``, latest lane register
-     - 476.5 ps
-     - 320.0 ps
+     - 475.8 ps
+     - 319.7 ps
      - 714 ps
    * - ``clk_ring``, latest register, from its north pin
-     - 296.7 ps
-     - 172.0 ps
+     - 293.5 ps
+     - 168.3 ps
      -
 
 The partition expects one ``clk_core`` arrival at the four partition pins and
 adds its own tree behind the pin. In its own sign-off (run 25) the mean
 register arrival is 233.0 ps after the pin at SS and 146.9 ps at FF. Its timing
-views of run 25, which release 1.3 ships unchanged, carry clock tree paths from
+views of run 25, which release 1.4 ships unchanged, carry clock tree paths from
 79.1 to 231.9 ps at SS and from 62.9 to 157.9 ps at FF.
 
 Each divider flop is clocked from an early tap of the ``clk_core`` tree, so
 that the divided clock reaches its registers when ``clk_core`` reaches the
-registers it crosses with. The flat clock report of release 1.2 (run 25)
+registers it crosses with. The flat clock report of release 1.4 (run 30)
 gives each flop's offset from the mean ``clk_core`` arrival at the registers of
 its level, and the mean skew of its crossing pairs, which must stay within
 20 ps either way:
@@ -244,23 +244,23 @@ its level, and the mean skew of its crossing pairs, which must stay within
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Divider flop, release 1.2 (run 25)
+   * - Divider flop, release 1.4 (run 30)
      - Offset, SS and FF
      - Mean pair skew, SS and FF
      - Worst pair, SS and FF
    * - ``u_divider.d4_q`` (top, ``clk_d4``)
-     - -229.8 and -153.1 ps
-     - -13.9 and -12.5 ps
-     - 44.2 and 45.1 ps
+     - -202.0 and -137.0 ps
+     - +17.8 and +5.2 ps
+     - 30.9 and 36.1 ps
    * - ``u_scN/u_divider/d2_q`` (``clk_d2``)
-     - -113.3 to -113.4 and -68.3 to -68.5 ps
-     - +7.2 to +7.8 and +10.1 to +10.9 ps
-     - 25.1 and 17.7 ps
+     - -113.3 to -113.5 and -68.2 to -68.5 ps
+     - +6.3 to +7.8 and +9.5 to +10.7 ps
+     - 23.7 and 16.8 ps
 
-The worst pair of ``clk_d4`` is on its crossing to ``clk_core`` (26.2 and
-23.7 ps the other way). In release 1.2 every ratio-crossing pair is within the
-60 ps limit at both corners. Release 1.3's clock figures are in the README and
-the release run's record once the release run ends.
+The worst pair of ``clk_d4`` is on its crossing from ``clk_core`` at SS
+(23.6 ps the other way) and on its crossing to ``clk_core`` at FF (33.7 ps the
+other way). Every ratio-crossing pair is within the 60 ps limit at both
+corners.
 
 Equalizer phase
 ---------------
@@ -369,52 +369,45 @@ outputs 600 ps and -65 ps.
 
 The project's flat timing compares every partition port with its budget on
 the flat paths, counting from the partition's mean register clock. In release
-1.2 (run 25) every port is within its budget at both corners (``u_sc0`` to
+1.4 (run 30) every port is within its budget at both corners (``u_sc0`` to
 ``u_sc3``):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Flat timing, ``func``, release 1.2 (run 25)
+   * - Flat timing, ``func``, release 1.4 (run 30)
      - SS
      - FF
      - Budget
    * - Latest input
-     - 275.7 to 294.5 ps
-     - 163.5 to 174.5 ps
-     - at most 350 ps
-   * - Latest ``div_sync`` input
-     - 255.8 to 267.7 ps
-     - 163.5 to 174.5 ps
+     - 309.8 to 334.5 ps
+     - 161.1 to 185.2 ps
      - at most 350 ps
    * - Earliest input
-     - 27.5 to 36.3 ps
-     - -10.4 to -3.4 ps
+     - 21.8 to 33.7 ps
+     - -14.3 to -4.5 ps
      - at least -35 ps
    * - Lane hold need
-     - 33.4 to 37.0 ps
-     - 27.3 to 30.3 ps
+     - 31.9 to 34.5 ps
+     - 26.3 to 28.5 ps
      - at most 65 ps
 
 The lane hold need is how long the top's lane registers need a lane word held
-after the partition's mean register clock. In run 25 the latest inputs at SS
-are ``sample_valid`` and ``est_strobe``. At FF the latest input of every
-partition is ``div_sync``, and its earliest arrival at SS and FF is no lower
-than 93.8 ps. The flat timing report names only the worst port, so the
-``div_sync`` figures come from a flat session of their own on the same
-netlists, parasitics and constraints. ``make divider-paths`` reports its
-latest path into each partition.
+after the partition's mean register clock. In run 30 the latest input of every
+partition is ``est_strobe`` and the earliest is a bit of ``est_phase``, at both
+corners. The flat timing report names only the worst ports, so ``make
+divider-paths`` reports the latest ``div_sync`` path into each partition.
 
 ``div_sync`` is registered once at the top in ``u_divider.sync_1`` and
 reaches the four partition pins through an inverter at the flop, a BUFx12f
 (``div_sync_drive``) beside it and a BUFx12f (``div_sync_fanout``) in the
-channel west of the partitions. At SS in release 1.2 (run 25) the flop's clock
-arrives at 455.9 ps, and the path to ``u_sc3`` takes 73.9 ps from clock to
-output, 21.9 ps in the inverter, 22.2 ps in ``div_sync_drive`` and 88.1 ps in
-``div_sync_fanout`` with its channel wire. Release 1.3's flat timing and
-``div_sync`` figures are in the README and the release run's record once the
-release run ends.
+channel west of the partitions. At SS in release 1.4 (run 30) the flop's clock
+arrives at 453.9 ps, and the path to ``u_sc3`` takes 75.5 ps from clock to
+output, 21.8 ps in the inverter, 23.2 ps in ``div_sync_drive`` and 61.1 ps in
+``div_sync_fanout`` with its input wire. ``u_sc3`` is the latest of the four,
+with 483.9 ps of setup slack at its ``u_divider/sync_2`` at SS and 683.1 ps at
+FF.
 
 Scan
 ----
@@ -432,7 +425,7 @@ has only an inverted output, so some chains invert.
 
    * - Chains
      - Flops
-     - Length, release 1.2 (run 25)
+     - Length, release 1.4 (run 30)
      - Notes
    * - 0 to 15
      - partition k on ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``
@@ -440,30 +433,26 @@ has only an inverted output, so some chains invert.
      - chains 0, 4, 8 and 12 invert
    * - 16
      - the top's ``clk_core`` flops
-     - 978
+     - 990
      -
    * - 17
      - the estimator's ``clk_d4`` flops
-     - 443
-     - inverts
+     - 444
+     -
    * - 18
      - the ring node's ``clk_ring`` flops
-     - 368
-     -
+     - 387
+     - inverts
    * - 19
      - the lane registers of lanes 0 to 3
      - 516
      - three lockup latches between the lanes
 
 The lengths are those of the scan shift simulation on the routed top of
-release 1.2 (run 25) with its routed partitions, which shifted every chain and
-passed. The top's 14 reset synchronizer flops have an asynchronous reset and
-are on no chain, and neither are the spare flops, which have no scan input.
-Chains 0 to 15 are those of the partition that release 1.3 keeps. The 28
-registers of change CR-1 are scan flops inserted in the top's chains, so
-release 1.3's top chains are longer than those above and their inversion can
-differ. Their lengths are in the README and the release run's record once the
-release run ends.
+release 1.4 (run 30) with its routed partitions, which shifted every chain and
+passed. Chains 0 to 15 are those of the partition, unchanged since release
+1.2. The top's 14 reset synchronizer flops have an asynchronous reset and are
+on no chain, and neither are the spare flops, which have no scan input.
 
 Ring addressing
 ---------------
@@ -543,29 +532,28 @@ and the partition's abstract, so the top's power and IR figures are estimates.
      - Share
      - VDD
      - VSS
-   * - Top, release 1.2 (run 25, estimate)
+   * - Top, release 1.4 (run 30, estimate)
      - 1.5%
+     - 1.36%
      - 1.30%
-     - 1.25%
-   * - Partition (run 25)
+   * - Partition (run 30)
      - 1.0%
      - 0.38%
      - 0.40%
-   * - Sum, release 1.2 (estimate)
+   * - Sum, release 1.4 (estimate)
      - 2.5%
-     - 1.68%
-     - 1.65%
+     - 1.73%
+     - 1.71%
 
-The top's worst drops in release 1.2 (run 25) are 9.10 mV on VDD, at a filler
-cell at (30.8, 61.8) um, and 8.74 mV on VSS at ``u_sram0``. Under the
-sustained workload the sign-off power check of release 1.2 (run 25) gives
-90.96 mW at TT (estimate). Of this, 83.82 mW is counted in the macros and
-7.14 mW in the top's own cells. In the macros each of the four partitions
-counts with the 12.41 mW of the partition's own sign-off in run 25, and the
-four SRAMs count with the remaining 34.17 mW, which is 22.17 mW of Liberty
-power and the 3 mW added for each SRAM. In release 1.3 (run 27) the top's
-drops are 1.30% on VDD and 1.25% on VSS, and the sign-off power check gives
-90.97 mW at TT (estimate); the partition's figures are unchanged.
+The sums are those of the unrounded drops. The top's worst drops in release
+1.4 (run 30) are 9.51 mV on VDD, at the clock buffer of ``u_sram2`` at
+(30.8, 61.3) um, and 9.10 mV on VSS, at a clock tree load cell at
+(31.2, 83.7) um. Under the sustained workload the sign-off power check of run
+30 gives 91.01 mW at TT (estimate). Of this, 83.81 mW is counted in the macros
+and 7.20 mW in the top's own cells. In the macros each of the four partitions
+counts with the 12.41 mW of the partition's own sign-off in run 30, and the
+four SRAMs count with the remaining 34.18 mW, which is 22.18 mW of Liberty
+power and the 3 mW added for each SRAM.
 
 Hand-off views
 --------------
@@ -574,19 +562,13 @@ Hand-off views
 writes the top's LEF and Liberty and the resolved constraints of both levels,
 checks every view with one report each under ``checks``, and writes a manifest
 (``manifest.csv``) with the source, run, commit and checksum of each file. The
-manifest is written even when a check fails. Release 1.2's manifest (run 25)
-lists 39 files, and its commit column reads ``3e6cb39 with uncommitted
-changes`` for every one of them. The only change in the clone is the sign-off
-record (``runs/signoff.csv``) that the sign-off runs with ``--record`` had
-written, so the layouts and views are those of ``3e6cb39``. Release 1.3's
-manifest (run 27) lists 39 files, all of commit ``c5d7cd5``, since the record
-that the run wrote equalled the committed one. From commit ``513bcbc`` on, the
-manifest also lists each file that the run's sign-off runs wrote with
-``--record``, read from their reports, marked as equal to or different from
-the commit's, and the commit column names any other tracked file that differs
-from the commit. Run 28, the same release built from ``513bcbc``, lists 40
-files, the last of them ``runs/signoff.csv`` as written by the run and equal to
-the commit's.
+manifest is written even when a check fails. It also lists each file that the
+run's sign-off runs wrote into the tree with ``--record``, marked as equal to
+or different from the commit's, and its commit column names any other tracked
+file that differs from the commit. Release 1.4's manifest (run 30) lists 40
+files of commit ``eb72c5d``. The last is ``runs/signoff.csv``, which the run
+wrote and which differs from that commit's, since the commit still held release
+1.3's record. Run 30's record is committed after it.
 
 .. list-table::
    :header-rows: 1
@@ -645,14 +627,13 @@ slack at every port must agree with the original constraints within 0.1 ps.
 ``tests/run_resolved_sdc_case.sh`` shows the check failing on a changed input
 delay and on a file that sources the sign-off SDC procedures.
 
-In the hand-off of release 1.2 (run 25) every check passes: both LEF checks,
+In the hand-off of release 1.4 (run 30) every check passes: both LEF checks,
 the five Liberty checks (the partition at SS, FF and TT, the top at SS and FF)
 and the four resolved constraint checks. The largest difference between a view
 and its routed netlist is 0.030 ps on the partition, at the clock-to-output of
-``clk_d2_out``, and 0.152 ps on the top, at the clock-to-output of
-``scan_out[7]``. Setup, hold and clock tree paths agree to within 0.001 ps.
-Release 1.3's hand-off figures are in the README and the release run's record
-once the release run ends.
+``clk_d2_out``, and 0.220 ps on the top, at the clock-to-output of
+``scan_out[4]`` at FF. Setup, hold and clock tree paths agree to within
+0.001 ps.
 
 The partition's lane clock-to-output, which the views of release 1.0 gave up
 to 10.5 ps early at SS, now agrees with the routed netlist. The partition's
@@ -671,11 +652,11 @@ constraints with each of these references written out as a
 ``-reference_pin`` on that register's clock pin and the clocks set
 propagated. The register is chosen at SS, while sign-off chooses one at every
 corner, so at FF the resolved file refers the port delays to the register that
-is nearest the mean at SS. How far this moves the port slacks at FF was not
-measured in run 25. The pin names are those of the routed netlist, and the
-files must be written again after any change to it.
+is nearest the mean at SS. How far this moves the port slacks at FF is not
+measured. The pin names are those of the routed netlist, and the files must be
+written again after any change to it.
 
-On the routed netlists of release 1.2 (run 25) all four resolved files pass
+On the routed netlists of release 1.4 (run 30) all four resolved files pass
 their check, with every port slack unchanged to 0.0001 ps.
 
 Left out of the views

@@ -362,3 +362,23 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      - top 3,290 um2
      - Change CR-1 as an ECO, "Release run 28"
+   * - 29
+     - both, release 1.4: reset defects mended, top laid out again from RTL with 304 spare cells (working build, 14 threads)
+     - whole sign-off without ``--record`` and own checks
+     - partition +24.4, top +9.8
+     - 0
+     - partition +8.5, top +11.1
+     - 0
+     - 0
+     - top 3,307 um2
+     - Reset defects of release 1.3, "Run 29: the layout"
+   * - 30
+     - both, release 1.4: clean ``make release`` of ``eb72c5d``
+     - whole sign-off and ``--release``
+     - partition +24.4, top +9.8
+     - 0
+     - partition +8.5, top +11.1
+     - 0
+     - 0
+     - top 3,307 um2
+     - Reset defects of release 1.3, "Release run 30"
