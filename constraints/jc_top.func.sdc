@@ -32,7 +32,8 @@ set_clock_uncertainty -hold 10 [get_clocks clk_ring]
 
 # ring crossings
 # clk_ring is asynchronous to the core clocks. Configuration and status cross as held data under a
-# four-phase handshake, so each crossing is bounded to one core period and has no hold check.
+# four-phase handshake, and its flags and the ring node's reset through two-stage synchronizers, so
+# each crossing is bounded to one core period and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
@@ -40,7 +41,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # asynchronous resets
 # Both resets assert asynchronously and are released through reset synchronizers, so their paths are
-# bounded to one core period and have no hold check.
+# bounded to one core period and have no hold check. rst_ring_n reaches only the ring's reset
+# synchronizer, and the ring node's registers take its output through one more two-stage register.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

@@ -19,7 +19,9 @@ set_clock_uncertainty -hold 10 [get_clocks clk_d2]
 
 # asynchronous resets
 # Both resets assert asynchronously and are released through reset synchronizers, so their paths are
-# bounded to one functional core period and have no hold check.
+# bounded to one functional core period and have no hold check. rst_ring_n reaches only the ring's
+# reset synchronizer, and the ring node's registers take its output through one more two-stage
+# register.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

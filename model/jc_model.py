@@ -247,7 +247,7 @@ class JcTop:
             "pilot_low": config.pilot_low,
             "pilot_min": config.active.pilot_min,
             "apply_busy": self.ring.apply_busy,
-            "ring_handshake_rst": self.ring.handshake_rst,
+            "ring_node_rst": self.ring.node_rst,
             "ring_status_request": self.ring.sreq_sync[1],
             "ring_status_ack": self.ring.sack,
             "offsets": list(config.active.offsets),

@@ -66,12 +66,12 @@ class RingNode:
         self.sack = 0
         self.status = 0
         self.status_wanted = 1
-        # the handshake's own reset, a two-stage register of the ring reset
-        self.handshake_sync = (1, 1)
+        # the node's reset, a two-stage register of the ring reset
+        self.node_sync = (1, 1)
 
     @property
-    def handshake_rst(self):
-        return self.handshake_sync[1]
+    def node_rst(self):
+        return self.node_sync[1]
 
     @property
     def reset(self):
@@ -93,6 +93,7 @@ class RingNode:
         if not reset_n:
             self.reset_sync = (0, 0)
         reset = not self.reset_sync[1]
+        node_rst = self.node_rst
         own = (addr >> 4) == 0
         index = addr & 0xF
         ack_s = self.ack_sync[1]
@@ -100,15 +101,15 @@ class RingNode:
         sreq_s = self.sreq_sync[1]
 
         # forwarding register
-        self.out_valid = int(bool(valid) and not reset)
+        self.out_valid = int(bool(valid) and not node_rst)
         self.out_write = write
         self.out_addr = addr
         self.out_data = self.read(index) if own and not write else data
 
-        write_apply = bool(valid) and own and bool(write) and index == APPLY and not reset
+        write_apply = bool(valid) and own and bool(write) and index == APPLY and not node_rst
 
-        # handshakes, reset a whole number of ring edges after the ring reset
-        if self.handshake_rst:
+        # every register of the node takes the node reset, two ring edges after the ring reset
+        if node_rst:
             self.sack = 0
             self.status_wanted = 1
             # held changes only once the core can no longer be sampling it
@@ -135,8 +136,8 @@ class RingNode:
             elif not sreq_s:
                 self.sack = 0
 
-        # shadows, the pending apply, forwarding and the status copy take the ring reset itself
-        if reset:
+        # shadows, the pending apply and the status copy
+        if node_rst:
             self.shadow = list(RESET_REGISTERS)
             self.apply_pending = 0
             self.status = 0
@@ -148,7 +149,7 @@ class RingNode:
         self.ack_sync = (core.ack, self.ack_sync[0])
         self.reload_sync = (core.reload_req, self.reload_sync[0])
         self.sreq_sync = (core.sreq, self.sreq_sync[0])
-        self.handshake_sync = (int(reset), self.handshake_sync[0])
+        self.node_sync = (int(reset), self.node_sync[0])
         if reset_n:
             self.reset_sync = (1, self.reset_sync[0])
 
@@ -167,7 +168,7 @@ class CoreConfig:
         self.pilot_low = 0
         self.sack_sync = (0, 0)
         self.wanted_sync = (0, 0)
-        self.handshake_sync = (0, 0)
+        self.node_sync = (0, 0)
         self.sreq = 0
         self.sdata = 0
 
@@ -175,7 +176,7 @@ class CoreConfig:
         req_s = self.req_sync[1]
         sack_s = self.sack_sync[1]
         wanted_s = self.wanted_sync[1]
-        handshake_s = self.handshake_sync[1]
+        node_rst_s = self.node_sync[1]
 
         if reset:
             self.req_seen = 0
@@ -188,13 +189,13 @@ class CoreConfig:
             self.restart_count = 0
             self.pilot_low = 0
             # a transfer in flight completes, and only a reset of both sides clears the request
-            if handshake_s or (self.sreq and sack_s):
+            if node_rst_s or (self.sreq and sack_s):
                 self.sreq = 0
         else:
             # status word to the ring
             if self.sreq and sack_s:
                 self.sreq = 0
-            elif phase_to_1 and not self.sreq and not sack_s and not handshake_s:
+            elif phase_to_1 and not self.sreq and not sack_s and not node_rst_s:
                 word = status_word(self.pilot_low, self.restart_count, lop, acquiring, self.config_valid)
                 if word != self.sdata or wanted_s:
                     self.sdata = word
@@ -229,4 +230,4 @@ class CoreConfig:
         self.req_sync = (ring.req, self.req_sync[0])
         self.sack_sync = (ring.sack, self.sack_sync[0])
         self.wanted_sync = (ring.status_wanted, self.wanted_sync[0])
-        self.handshake_sync = (ring.handshake_rst, self.handshake_sync[0])
+        self.node_sync = (ring.node_rst, self.node_sync[0])

@@ -34,7 +34,7 @@ module jc_config_core (
   output logic [11:0]      sdata,
   input  logic             sack,
   input  logic             status_wanted,
-  input  logic             handshake_rst
+  input  logic             node_rst
 );
 
   logic        req_s;
@@ -49,7 +49,7 @@ module jc_config_core (
   logic [7:0]  restart_count;
   logic        sack_s;
   logic        status_wanted_s;
-  logic        handshake_rst_s;
+  logic        node_rst_s;
   logic        pilot_low;
   logic [11:0] status_word;
   logic        status_send;
@@ -185,17 +185,17 @@ module jc_config_core (
     .q   (status_wanted_s)
   );
 
-  jc_sync u_handshake_rst_sync (
+  jc_sync u_node_rst_sync (
     .clk (clk),
-    .d   (handshake_rst),
-    .q   (handshake_rst_s)
+    .d   (node_rst),
+    .q   (node_rst_s)
   );
 
   assign status_word = {pilot_low, restart_count, lop, acquiring, config_valid};
 
   // lop and acquiring are clk_d4 registers, so the word is taken only where ph4 becomes 1, and no
   // transfer starts while either side of the channel is in reset
-  assign status_send = !core_rst && !handshake_rst_s && !sreq && !sack_s && phase_one_next &&
+  assign status_send = !core_rst && !node_rst_s && !sreq && !sack_s && phase_one_next &&
                        ((status_word != sdata) || status_wanted_s);
 
   jc_clock_gate u_sdata_gate (
@@ -212,7 +212,7 @@ module jc_config_core (
   // A core reset alone must not cut a transfer that the ring may already have seen, so the
   // request is cleared only with both sides in reset, as at power-on.
   always_ff @(posedge clk) begin
-    if (core_rst && handshake_rst_s) begin
+    if (core_rst && node_rst_s) begin
       sreq <= 1'b0;
     end else if (status_send) begin
       sreq <= 1'b1;

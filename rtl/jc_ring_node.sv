@@ -27,7 +27,7 @@ module jc_ring_node (
   input  logic [11:0]      sdata,
   output logic             sack,
   output logic             status_wanted,
-  output logic             handshake_rst
+  output logic             node_rst
 );
 
   localparam logic [15:0] RATIO_RESET     = 16'h1000;
@@ -81,7 +81,7 @@ module jc_ring_node (
 
   // address decode
   assign own = (ring_in_addr[11:4] == 8'h00);
-  assign write_strobe = ring_in_valid && ring_in_write && own && !ring_rst;
+  assign write_strobe = ring_in_valid && ring_in_write && own && !node_rst;
 
   assign write_control = write_strobe && (ring_in_addr[3:0] == 4'h0);
   assign write_apply = write_strobe && (ring_in_addr[3:0] == 4'h1);
@@ -92,7 +92,7 @@ module jc_ring_node (
 
   // shadow registers
   always_ff @(posedge clk) begin
-    if (ring_rst) begin
+    if (node_rst) begin
       shadow_enable <= 1'b0;
       shadow_restart <= 1'b0;
     end else if (write_control) begin
@@ -111,13 +111,13 @@ module jc_ring_node (
 
     jc_clock_gate u_ratio_gate (
       .clk         (clk),
-      .enable      (write_ratio[k] || ring_rst),
+      .enable      (write_ratio[k] || node_rst),
       .test_enable (scan_en),
       .gated_clk   (ratio_clk)
     );
 
     always_ff @(posedge ratio_clk) begin
-      if (ring_rst) begin
+      if (node_rst) begin
         ratio_value <= RATIO_RESET;
       end else begin
         ratio_value <= ring_in_data[15:0];
@@ -125,7 +125,7 @@ module jc_ring_node (
     end
 
     always_ff @(posedge clk) begin
-      if (ring_rst) begin
+      if (node_rst) begin
         offset_value <= OFFSET_RESET;
       end else if (write_offset[k]) begin
         offset_value <= ring_in_data[6:0];
@@ -138,13 +138,13 @@ module jc_ring_node (
 
   jc_clock_gate u_loop_gain_gate (
     .clk         (clk),
-    .enable      (write_loop_gain || ring_rst),
+    .enable      (write_loop_gain || node_rst),
     .test_enable (scan_en),
     .gated_clk   (loop_gain_clk)
   );
 
   always_ff @(posedge loop_gain_clk) begin
-    if (ring_rst) begin
+    if (node_rst) begin
       shadow_kp <= KP_RESET;
       shadow_ki <= KI_RESET;
     end else begin
@@ -155,13 +155,13 @@ module jc_ring_node (
 
   jc_clock_gate u_preset_freq_gate (
     .clk         (clk),
-    .enable      (write_preset_freq || ring_rst),
+    .enable      (write_preset_freq || node_rst),
     .test_enable (scan_en),
     .gated_clk   (preset_freq_clk)
   );
 
   always_ff @(posedge preset_freq_clk) begin
-    if (ring_rst) begin
+    if (node_rst) begin
       shadow_preset_freq <= 24'd0;
     end else begin
       shadow_preset_freq <= ring_in_data[23:0];
@@ -170,13 +170,13 @@ module jc_ring_node (
 
   jc_clock_gate u_timing_scale_gate (
     .clk         (clk),
-    .enable      (write_timing_scale || ring_rst),
+    .enable      (write_timing_scale || node_rst),
     .test_enable (scan_en),
     .gated_clk   (timing_scale_clk)
   );
 
   always_ff @(posedge timing_scale_clk) begin
-    if (ring_rst) begin
+    if (node_rst) begin
       shadow_timing_scale <= 16'd0;
     end else begin
       shadow_timing_scale <= ring_in_data[15:0];
@@ -185,13 +185,13 @@ module jc_ring_node (
 
   jc_clock_gate u_lop_limit_gate (
     .clk         (clk),
-    .enable      (write_lop_limit || ring_rst),
+    .enable      (write_lop_limit || node_rst),
     .test_enable (scan_en),
     .gated_clk   (lop_limit_clk)
   );
 
   always_ff @(posedge lop_limit_clk) begin
-    if (ring_rst) begin
+    if (node_rst) begin
       shadow_lop_limit <= LOP_LIMIT_RESET;
       shadow_pilot_min <= 8'd0;
     end else begin
@@ -224,7 +224,7 @@ module jc_ring_node (
 
   // ring output stage
   always_ff @(posedge clk) begin
-    if (ring_rst) begin
+    if (node_rst) begin
       ring_out_valid <= 1'b0;
     end else begin
       ring_out_valid <= ring_in_valid;
@@ -237,14 +237,15 @@ module jc_ring_node (
     ring_out_data <= (own && !ring_in_write) ? read_value : ring_in_data;
   end
 
-  // handshake reset
-  // ring_rst is asserted asynchronously and reaches its flops at different times. The state that
-  // the core samples takes its reset from this register instead, so that req and the held set see
-  // a ring reset at one edge.
-  jc_sync u_handshake_rst_sync (
+  // node reset
+  // ring_rst is asserted asynchronously and reaches its flops at different times. Every register
+  // of the node takes its reset from this register instead, so that a ring reset acts on the
+  // forwarding stage, the shadows, the pending apply, the request, the held set and the status
+  // handshake at one ring edge.
+  jc_sync u_node_rst_sync (
     .clk (clk),
     .d   (ring_rst),
-    .q   (handshake_rst)
+    .q   (node_rst)
   );
 
   // apply and reload handshake
@@ -260,16 +261,13 @@ module jc_ring_node (
     .q   (reload_s)
   );
 
-  assign idle = !handshake_rst && !req && !ack_s;
+  assign idle = !node_rst && !req && !ack_s;
   assign start_apply = idle && apply_pending;
   assign start_reload = idle && !apply_pending && reload_s;
   assign apply_busy = req || ack_s || apply_pending;
 
-  // The pending apply is a single register whose old value serves req and the held set alike, so
-  // it may take the ring reset directly. An APPLY taken while the handshake reset is still asserted
-  // then stays pending.
   always_ff @(posedge clk) begin
-    if (ring_rst) begin
+    if (node_rst) begin
       apply_pending <= 1'b0;
     end else if (write_apply) begin
       apply_pending <= 1'b1;
@@ -279,7 +277,7 @@ module jc_ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (handshake_rst) begin
+    if (node_rst) begin
       req <= 1'b0;
     end else if (start_apply || start_reload) begin
       req <= 1'b1;
@@ -288,9 +286,9 @@ module jc_ring_node (
     end
   end
 
-  // in ring reset the held set returns to reset values only once req is low,
+  // in reset the held set returns to reset values only once req is low,
   // so it never changes while the core may still be loading it
-  assign held_load = handshake_rst ? !req : start_apply;
+  assign held_load = node_rst ? !req : start_apply;
 
   jc_clock_gate u_held_gate (
     .clk         (clk),
@@ -300,7 +298,7 @@ module jc_ring_node (
   );
 
   always_ff @(posedge held_clk) begin
-    if (handshake_rst) begin
+    if (node_rst) begin
       held_enable <= 1'b0;
       held_restart <= 1'b0;
       held_ratio <= {4{RATIO_RESET}};
@@ -333,24 +331,24 @@ module jc_ring_node (
   );
 
   always_ff @(posedge clk) begin
-    if (handshake_rst) begin
+    if (node_rst) begin
       sreq_s_d <= 1'b0;
     end else begin
       sreq_s_d <= sreq_s;
     end
   end
 
-  assign take_status = !handshake_rst && sreq_s && !sreq_s_d;
+  assign take_status = !node_rst && sreq_s && !sreq_s_d;
 
   jc_clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (take_status || ring_rst),
+    .enable      (take_status || node_rst),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );
 
   always_ff @(posedge status_clk) begin
-    if (ring_rst) begin
+    if (node_rst) begin
       status_copy <= 12'd0;
     end else begin
       status_copy <= sdata;
@@ -359,7 +357,7 @@ module jc_ring_node (
 
   // after a ring reset the status copy is stale until the core sends its word again
   always_ff @(posedge clk) begin
-    if (handshake_rst) begin
+    if (node_rst) begin
       status_wanted <= 1'b1;
     end else if (take_status) begin
       status_wanted <= 1'b0;
@@ -367,7 +365,7 @@ module jc_ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (handshake_rst) begin
+    if (node_rst) begin
       sack <= 1'b0;
     end else if (take_status) begin
       sack <= 1'b1;

@@ -112,7 +112,7 @@ module jc_top (
   logic [7:0]       lop_limit_d4;
   logic             restart_d4;
   logic             status_wanted;
-  logic             handshake_rst;
+  logic             node_rst;
 
   logic [3:0]        subcarrier_lane_valid;
   logic [3:0][127:0] subcarrier_lane_data;
@@ -359,7 +359,7 @@ module jc_top (
     .sdata             (sdata),
     .sack              (sack),
     .status_wanted     (status_wanted),
-    .handshake_rst     (handshake_rst)
+    .node_rst          (node_rst)
   );
 
   jc_config_core u_config (
@@ -398,7 +398,7 @@ module jc_top (
     .sdata             (sdata),
     .sack              (sack),
     .status_wanted     (status_wanted),
-    .handshake_rst     (handshake_rst)
+    .node_rst          (node_rst)
   );
 
   // subcarrier partitions, north to south

@@ -40,8 +40,8 @@ reason = "lockup latches between scan segments on different clock trees"
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.req", "u_ring_node.sack", "u_ring_node.status_wanted", "u_ring_node.u_handshake_rst_sync.q", "u_config.sreq", "u_config.reload_req", "u_config.ack"]
-reason = "request and acknowledge flags of the four-phase configuration and status handshakes, and the ring side's handshake reset, which holds the core's status request"
+from = ["u_ring_node.req", "u_ring_node.sack", "u_ring_node.status_wanted", "u_ring_node.u_node_rst_sync.q", "u_config.sreq", "u_config.reload_req", "u_config.ack"]
+reason = "request and acknowledge flags of the four-phase configuration and status handshakes, and the ring node's reset, which holds the core's status request"
 
 [[crossing]]
 scheme = "qualified"
@@ -65,7 +65,7 @@ reason = "core reset, released through a synchronizer in each core, clk_d4 and l
 scheme = "reset"
 from = ["rst_ring_n"]
 modes = ["func"]
-reason = "ring reset, released through the ring domain's synchronizer"
+reason = "ring reset, asserted asynchronously into the ring domain's synchronizer only and released through it; every ring node register takes its output through one more two-stage register, so the reset acts on the node at one ring edge"
 
 [[crossing]]
 scheme = "static"

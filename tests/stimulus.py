@@ -87,7 +87,7 @@ class Stimulus:
         self.sync(sync_at)
         self.compare_start = sync_at + 8
         self.ring_compare_start = 1
-        return ring_release + 2
+        return ring_release + 4
 
     # sample traffic
 

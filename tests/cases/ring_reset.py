@@ -6,7 +6,7 @@ SETTINGS = base_settings(preset=preset_for(PILOT_TURNS))
 PROBES = True
 
 # one ring edge of ring reset each, with a divider move a few core cycles ahead of it, so that some
-# status requests rise while the ring's handshake is still in reset
+# status requests rise while the ring node is still in reset
 SHORT_RESETS = tuple(360 + 30 * index for index in range(8))
 FIRST_CYCLES = 6000
 
@@ -19,11 +19,14 @@ OFFSETS = (34, 40, 50, 60)
 RESET_OFFSETS = [34] * 4
 
 # one-edge ring resets, each released before ring edge q = reset + 1, and the ring edges after q at which
-# APPLY loads the reset shadows
-DISABLING_APPLIES = ((80, 3), (200, 2))
+# APPLY loads the reset shadows: q+4 is the first edge at which the node takes a transaction
+DISABLING_APPLIES = ((80, 4), (200, 5))
+# an APPLY at q+3, the last edge of the node's reset, is dropped
+DROPPED_RESET = 270
+DROPPED_APPLY = 3
 ENABLING_RESET = 320
-ENABLE_WRITE = 2
-ENABLING_APPLY = 3
+ENABLE_WRITE = 4
+ENABLING_APPLY = 5
 READ_EDGES = 12
 
 
@@ -51,9 +54,11 @@ def mid_traffic_part():
     stim.ring_write(118, RATIO + 2, 0x0400)
     stim.ring_write(120, RATIO + 3, 0x0400)
     stim.ring_read(121, OFFSET)
-    stim.ring_read(122, RATIO + 1)
-    stim.ring_read(123, STATUS)
-    stim.ring_access(124, 1, 0x3A5, 0x12345678)
+    stim.ring_read(123, RATIO + 1)
+    stim.ring_read(124, OFFSET)
+    stim.ring_read(125, RATIO + 1)
+    stim.ring_read(126, STATUS)
+    stim.ring_access(127, 1, 0x3A5, 0x12345678)
 
     # software restores the same set, so the lanes see no change
     edge = stim.configure(140, SETTINGS)
@@ -61,8 +66,8 @@ def mid_traffic_part():
     # ring reset while the apply handshake is in flight
     stim.ring_write(200, APPLY, 0)
     stim.ring_reset(201, 204)
-    stim.ring_read(204, STATUS)
-    stim.ring_read(205, STATUS)
+    stim.ring_read(207, STATUS)
+    stim.ring_read(208, STATUS)
     edge = stim.configure(230, SETTINGS)
     for edge in range(280, 300, 4):
         stim.ring_read(edge, STATUS)
@@ -80,7 +85,7 @@ def mid_traffic_problems(result):
     if result.valid_lane_cycles(800, 3400) != 4 * 2600:
         problems.append("the lanes were interrupted around a ring reset")
     held_back = [cycle for cycle, probe in enumerate(result.probes[:FIRST_CYCLES])
-                 if probe["ring_handshake_rst"] and probe["ring_status_request"] and not probe["ring_status_ack"]]
+                 if probe["ring_node_rst"] and probe["ring_status_request"] and not probe["ring_status_ack"]]
     if not any(cycle >= 10 * SHORT_RESETS[0] for cycle in held_back):
         problems.append("no status request reached the ring while its handshake was in reset")
     last_edge = SHORT_RESETS[-1] + 11
@@ -108,6 +113,12 @@ def apply_part():
         stim.ring_read(reset + 20, CONTROL)
         stim.configure(reset + 40, SETTINGS)
 
+    # an APPLY in the last edge of the node's reset is dropped, and the lanes run on
+    stim.ring_reset(DROPPED_RESET, DROPPED_RESET + 1)
+    stim.ring_write(DROPPED_RESET + 1 + DROPPED_APPLY, APPLY, 0)
+    for edge in range(DROPPED_RESET + 2 + DROPPED_APPLY, DROPPED_RESET + 2 + DROPPED_APPLY + READ_EDGES):
+        stim.ring_read(edge, STATUS)
+
     # enable applied with the other shadows at reset
     stim.ring_reset(ENABLING_RESET, ENABLING_RESET + 1)
     stim.ring_write(ENABLING_RESET + 1 + ENABLE_WRITE, CONTROL, 1)
@@ -125,7 +136,7 @@ def apply_problems(result):
     probes = result.probes
     status = dict(result.ring_reads(STATUS))
 
-    for reset, apply in DISABLING_APPLIES + ((ENABLING_RESET, ENABLING_APPLY),):
+    for reset, apply in DISABLING_APPLIES + ((DROPPED_RESET, DROPPED_APPLY), (ENABLING_RESET, ENABLING_APPLY)):
         edge = start // RING_RATIO + reset + 1 + apply + READ_EDGES
         if status.get(edge) is None or (status[edge] >> 3) & 1:
             problems.append(f"apply_busy still set at ring edge {edge}, STATUS {status.get(edge)}")
@@ -138,6 +149,14 @@ def apply_problems(result):
             problems.append(f"the apply at q+{apply} did not load the reset offsets")
         if result.valid_lane_cycles(after + 100, start + 10 * (reset + 40)) != 0:
             problems.append(f"lanes still valid after the apply at q+{apply} cleared enable")
+
+    # the dropped one leaves the active set and the lanes as they were
+    before = start + 10 * DROPPED_RESET
+    after = start + 10 * (DROPPED_RESET + 20)
+    if probes[before]["offsets"] != list(OFFSETS) or probes[after]["offsets"] != list(OFFSETS):
+        problems.append(f"the apply at q+{DROPPED_APPLY} was not dropped")
+    if result.valid_lane_cycles(before, start + 10 * ENABLING_RESET) != 4 * (10 * (ENABLING_RESET - DROPPED_RESET)):
+        problems.append(f"the lanes were interrupted around the apply at q+{DROPPED_APPLY}")
 
     # the last lands with enable 1 and the reset offsets
     before = start + 10 * ENABLING_RESET

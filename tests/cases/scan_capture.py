@@ -42,9 +42,9 @@ def build():
     stim = Stimulus(core_cycles=CORE_CYCLES, seed=111, capture=True)
     stim.power_on(sync_at=SYNC, core_release=CORE_RELEASE, ring_release=RING_RELEASE)
 
-    # the access in the first cycle after the ring reset is dropped and the next one is taken
-    stim.ring_write(RING_RELEASE + 1, RATIO, 0x0123)
-    edge = stim.configure(RING_RELEASE + 2, settings())
+    # the last access that the ring node's reset drops, and the first one that it takes
+    stim.ring_write(RING_RELEASE + 3, RATIO, 0x0123)
+    edge = stim.configure(RING_RELEASE + 4, settings())
     stim.read_all(edge + 1)
 
     # status on every edge through reset release, apply and acquisition
@@ -74,11 +74,11 @@ def build():
     for edge in range(CORE_RESET[0] - 4, CORE_RESET[1] + 80, 2):
         stim.ring_read(edge, STATUS)
 
-    # ring reset alone in mid-traffic, with accesses in the first two cycles after it
+    # ring reset alone in mid-traffic, with the last access that it drops and the first that it takes
     stim.ring_reset(*RING_RESET)
-    stim.ring_write(RING_RESET[1] + 1, RATIO + 1, 0x0456)
-    stim.ring_write(RING_RESET[1] + 2, RATIO + 2, 0x0789)
-    stim.read_all(RING_RESET[1] + 3)
+    stim.ring_write(RING_RESET[1] + 3, RATIO + 1, 0x0456)
+    stim.ring_write(RING_RESET[1] + 4, RATIO + 2, 0x0789)
+    stim.read_all(RING_RESET[1] + 5)
     for edge in range(RING_RESET[1] + 20, RING_RESET[1] + 60, 2):
         stim.ring_read(edge, STATUS)
     return stim

@@ -73,7 +73,8 @@ class Driver:
         self.step(div_sync=1)
         self.run(12, div_sync=0)
         self.ring["rst_ring_n"] = 1
-        self.run(30)
+        # the first ring write lands at ring edge q+4
+        self.run(40)
         self.core["rst_core_n"] = 1
         for addr, data in writes:
             self.write(addr, data)
@@ -460,9 +461,9 @@ def test_first_ring_cycles_after_ring_reset():
     top = JcTop()
     top.ring_edge(dict(IDLE_RING, rst_ring_n=0))
     write = {"rst_ring_n": 1, "ring_in_valid": 1, "ring_in_write": 1}
-    outputs = [top.ring_edge(dict(write, ring_in_addr=RATIO + k, ring_in_data=5 + k)) for k in range(3)]
-    assert [out["ring_out_valid"] for out in outputs] == [0, 0, 1]
-    assert top.ring.shadow[RATIO:RATIO + 3] == [0x1000, 0x1000, 7]
+    outputs = [top.ring_edge(dict(write, ring_in_addr=RATIO + k, ring_in_data=5 + k)) for k in range(5)]
+    assert [out["ring_out_valid"] for out in outputs] == [0, 0, 0, 0, 1]
+    assert top.ring.shadow[RATIO:RATIO + 4] == [0x1000] * 4 and top.ring.shadow[OFFSET] == 9
 
 
 def test_lanes_wait_for_first_apply_after_core_reset():
@@ -612,7 +613,7 @@ class HeldSet:
         registers = list(RESET_REGISTERS)
         registers[LOP_LIMIT] = (pilot_min << 8) | 8
         self.held = tuple(registers)
-        self.req = self.sack = self.status_wanted = self.handshake_rst = 0
+        self.req = self.sack = self.status_wanted = self.node_rst = 0
 
 
 def test_pilot_low_set_and_clear_in_one_cycle():
@@ -647,7 +648,7 @@ def test_status_word_and_read_back():
     driver.ring["rst_ring_n"] = 0
     driver.run(40)
     driver.ring["rst_ring_n"] = 1
-    # the handshake leaves its reset at ring edge q+4, and the core's word follows
+    # the node leaves its reset at ring edge q+4, and the core's word follows
     driver.run(100)
     driver.read(LOP_LIMIT)
     driver.read(STATUS)

@@ -427,10 +427,15 @@ module jc_reset_spread_tb;
       finish_run({"FAIL, the first apply did not land: ", verdict});
   endtask
 
-  // ring reset spread at the ring edge W+1 that starts the second apply
-  task automatic ring_spread(input int pattern);
+  // ring reset spread at one ring edge of the second apply, with W the edge that registers it:
+  //   start    W+1, the edge at which the apply starts
+  //   apply    W, the edge that sets the pending apply
+  //   pending  the edge at which the channel turns idle with the apply pending, the first apply's
+  //            handshake still running at W+1 where a second APPLY is registered
+  task automatic ring_spread(input int pattern, input string point);
     logic level_before;
     logic level_after;
+    logic pending_before;
     int differing;
     bit pass;
     bit whole_second;
@@ -438,21 +443,47 @@ module jc_reset_spread_tb;
 
     write_set(1'b1);
     ring_write(APPLY, '0);
-    ring_idle();
+    if (point == "start") begin
+      ring_idle();
+    end else if (point == "pending") begin
+      ring_write(APPLY, '0);
+      ring_idle();
+      // at this falling edge the next rising one takes ack_s low with req low: the channel turns idle
+      while (!(dut_b.u_ring_node.req === 1'b0 && dut_b.u_ring_node.ack_s === 1'b1 &&
+               dut_b.u_ring_node.u_ack_sync.stage_1 === 1'b0))
+        @(negedge clk_ring);
+    end else if (point != "apply") begin
+      finish_run({"FAIL, unknown ring point ", point});
+    end
 
     #(RING_PERIOD / 2 - RING_EARLY);
-    level_before = dut_b.req;
+    pending_before = dut_b.u_ring_node.apply_pending;
+    if (point == "start")
+      level_before = dut_b.req;
+    else if (point == "apply")
+      level_before = dut_b.u_ring_node.apply_pending;
+    else
+      level_before = !dut_b.u_ring_node.ack_s;
     rst_ring_n_a = 1'b0;
     #(RING_EARLY + COPY_DELAY);
-    level_after = dut_b.req;
+    if (point == "start")
+      level_after = dut_b.req;
+    else if (point == "apply")
+      level_after = dut_b.u_ring_node.apply_pending;
+    else
+      level_after = !dut_b.u_ring_node.ack_s;
     differing = $reset_spread_copy(pattern, dut_a.u_ring_reset_sync, dut_b.u_ring_reset_sync,
                                    dut_a.u_ring_node, dut_b.u_ring_node);
     #(RING_LATE - COPY_DELAY);
     rst_ring_n_b = 1'b0;
     if (!(level_before === 1'b0 && level_after === 1'b1))
-      finish_run("FAIL, req did not rise at edge W+1 of the late copy");
+      finish_run({"FAIL, the late copy's ", point, " edge is not the spread edge"});
+    if (point == "pending" && pending_before !== 1'b1)
+      finish_run("FAIL, no apply was pending where the channel turned idle");
     if (differing == 0)
-      finish_run("FAIL, the early ring reset left no register different at edge W+1");
+      finish_run("FAIL, the early ring reset left no register different at the spread edge");
+    if (point == "apply")
+      ring_idle();
 
     repeat (RING_RESET_CYCLES) @(negedge clk_ring);
     rst_ring_n_a = 1'b1;
@@ -562,7 +593,7 @@ module jc_reset_spread_tb;
     if (!$value$plusargs("scenario=%s", scenario))
       scenario = "ring";
     if (!$value$plusargs("point=%s", point))
-      point = "status";
+      point = scenario == "ring" ? "start" : "status";
     if (!$value$plusargs("pattern=%d", pattern))
       pattern = 1;
     if (!$value$plusargs("edge=%d", edge_number))
@@ -570,7 +601,7 @@ module jc_reset_spread_tb;
     if (!$value$plusargs("shift=%d", shift))
       shift = 0;
     if (scenario == "ring")
-      run_label = $sformatf("ring shift %0d pattern %0d", shift, pattern);
+      run_label = $sformatf("ring %s shift %0d pattern %0d", point, shift, pattern);
     else
       run_label = $sformatf("core %s pattern %0d", point, pattern);
     core_split = 1'b0;
@@ -583,7 +614,7 @@ module jc_reset_spread_tb;
     configure();
 
     if (scenario == "ring")
-      ring_spread(pattern);
+      ring_spread(pattern, point);
     else if ($test$plusargs("probe"))
       core_probe(point);
     else

@@ -7,6 +7,7 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 jobs=${JOBS:-$(nproc)}
 random_patterns=24
 ring_shifts="0 1 2 3"
+ring_points="start apply pending"
 core_points="status load"
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/jobs.txt
@@ -68,9 +69,12 @@ for point in $core_points; do
   done
 done
 
-for shift in $ring_shifts; do
-  for pattern in $patterns; do
-    echo "ring_shift${shift}_pattern$pattern +scenario=ring +shift=$shift +pattern=$pattern" >> "$out/jobs.txt"
+for point in $ring_points; do
+  for shift in $ring_shifts; do
+    for pattern in $patterns; do
+      echo "ring_${point}_shift${shift}_pattern$pattern +scenario=ring +point=$point +shift=$shift +pattern=$pattern" \
+        >> "$out/jobs.txt"
+    done
   done
 done
 
@@ -83,7 +87,7 @@ runs=0
 failures=0
 while read -r name arguments; do
   runs=$((runs + 1))
-  result=$(grep -E "^(ring shift|core) .*: (PASS|FAIL)" "$out/$name.log")
+  result=$(grep -E "^(ring|core) .*: (PASS|FAIL)" "$out/$name.log")
   if [ -z "$result" ]; then
     failures=$((failures + 1))
     echo "$name: FAIL, the run ended without its result line"

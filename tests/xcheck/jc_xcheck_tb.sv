@@ -133,7 +133,8 @@ module jc_xcheck_tb;
     ring_in_data = '0;
     repeat (RING_RELEASE) @(negedge clk_ring);
     rst_ring_n = 1'b1;
-    repeat (3) @(negedge clk_ring);
+    // the write is registered at ring edge q+4, the first that the ring node takes
+    repeat (4) @(negedge clk_ring);
     ring_in_valid = 1'b1;
     ring_in_write = 1'b1;
     ring_in_addr = 12'h004;
@@ -143,7 +144,7 @@ module jc_xcheck_tb;
     ring_in_addr = 12'h002;
     @(negedge clk_ring);
     ring_in_valid = 1'b0;
-    for (int edge_count = RING_RELEASE + 5; edge_count <= STATUS_READ_3; edge_count++) begin
+    for (int edge_count = RING_RELEASE + 6; edge_count <= STATUS_READ_3; edge_count++) begin
       if (edge_count == STATUS_READ_1 || edge_count == STATUS_READ_2 || edge_count == STATUS_READ_3)
         read_status();
       else
