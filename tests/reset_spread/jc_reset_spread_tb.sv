@@ -427,6 +427,15 @@ module jc_reset_spread_tb;
       finish_run({"FAIL, the first apply did not land: ", verdict});
   endtask
 
+  // the late copy's level that its spread edge takes from 0 to 1
+  function automatic logic spread_level(input string point);
+    if (point == "start")
+      return dut_b.req;
+    if (point == "apply")
+      return dut_b.u_ring_node.apply_pending;
+    return !dut_b.u_ring_node.ack_s;
+  endfunction
+
   // ring reset spread at one ring edge of the second apply, with W the edge that registers it:
   //   start    W+1, the edge at which the apply starts
   //   apply    W, the edge that sets the pending apply
@@ -458,20 +467,10 @@ module jc_reset_spread_tb;
 
     #(RING_PERIOD / 2 - RING_EARLY);
     pending_before = dut_b.u_ring_node.apply_pending;
-    if (point == "start")
-      level_before = dut_b.req;
-    else if (point == "apply")
-      level_before = dut_b.u_ring_node.apply_pending;
-    else
-      level_before = !dut_b.u_ring_node.ack_s;
+    level_before = spread_level(point);
     rst_ring_n_a = 1'b0;
     #(RING_EARLY + COPY_DELAY);
-    if (point == "start")
-      level_after = dut_b.req;
-    else if (point == "apply")
-      level_after = dut_b.u_ring_node.apply_pending;
-    else
-      level_after = !dut_b.u_ring_node.ack_s;
+    level_after = spread_level(point);
     differing = $reset_spread_copy(pattern, dut_a.u_ring_reset_sync, dut_b.u_ring_reset_sync,
                                    dut_a.u_ring_node, dut_b.u_ring_node);
     #(RING_LATE - COPY_DELAY);
