@@ -134,7 +134,8 @@ early-part: gpl-part
 # top flow
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_DIR))
 TOP_INPUTS := $(RTL) $(TOP_CONFIG) constraints/jc_top.func.sdc constraints/jc_top.shift.sdc \
-	$(filter-out flow/scripts/top/gds_partition.py,$(wildcard flow/scripts/top/*)) $(FLOW_COMMON)
+	$(filter-out flow/scripts/top/gds_partition.py flow/scripts/top/divider_balance.tcl,$(wildcard flow/scripts/top/*)) \
+	$(FLOW_COMMON)
 
 synth-top:
 	test -f $(PART_DIR)/views/jc_subcarrier_slow.lib || { echo "the partition's views are missing: make views-part"; exit 1; }

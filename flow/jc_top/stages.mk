@@ -1,11 +1,13 @@
 # top stages after placement, each with a stamp over the same inputs as the stages before it and
 # the partition's routed views and GDS
 
-.PHONY: place-top cts-top grt-top route-top spares-top eco-top final-top signoff-top
+.PHONY: place-top cts-top grt-top route-top spares-top divider-top eco-top final-top signoff-top
 
 TOP_STAGE_INPUTS := $(TOP_INPUTS) $(PART_DIR)/views
-TOP_ECO_INPUTS := $(TOP_STAGE_INPUTS) $(ECO_SCRIPTS)
+TOP_DIVIDER_INPUTS := $(TOP_STAGE_INPUTS) flow/scripts/top/divider_balance.tcl $(ECO_SCRIPTS)
+TOP_ECO_INPUTS := $(TOP_DIVIDER_INPUTS)
 SPARE_RESULTS := $(TOP_DIR)/results/asap7/jc_top/spares
+DIVIDER_RESULTS := $(TOP_DIR)/results/asap7/jc_top/divider
 TOP_FINAL_INPUTS := $(TOP_ECO_INPUTS) $(PART_FINAL)/6_final.gds flow/scripts/top/gds_partition.py
 
 # the tree and slow-corner repair, then hold for each other corner and mode in a session of its
@@ -49,11 +51,32 @@ spares-top: route-top
 	    cp $(TOP_RESULTS)/5_route.sdc $(SPARE_RESULTS)/5_route.sdc && \
 	    $(STAMP) write $(SPARE_RESULTS)/spares.stamp $(TOP_STAGE_INPUTS); }
 
+# the divide-by-4 flop's clock against its crossings, measured on the routed wires at SS, with the
+# design routed again if a delay buffer went in (flow/scripts/top/divider_balance.tcl)
+divider-top: spares-top
+	$(STAMP) check $(DIVIDER_RESULTS)/divider.stamp $(TOP_DIVIDER_INPUTS) || \
+	  { rm -rf $(DIVIDER_RESULTS) && mkdir -p $(DIVIDER_RESULTS) && \
+	    cp $(SPARE_RESULTS)/5_route.odb $(DIVIDER_RESULTS)/5_4_eco.odb && \
+	    cp $(SPARE_RESULTS)/5_route.sdc $(DIVIDER_RESULTS)/5_route.sdc && \
+	    $(TOP_FLOW) FLOW_VARIANT=divider run RUN_SCRIPT=$(abspath flow/scripts/common/eco_extract.tcl) \
+	      RUN_LOG_NAME_STEM=5_4_divider_rcx ECO_STAGE=func_slow ECO_DB=$(abspath $(DIVIDER_RESULTS))/5_4_eco.odb \
+	      >/dev/null && \
+	    test -f $(DIVIDER_RESULTS)/eco_func_slow.spef.done && \
+	    $(TOP_FLOW) FLOW_VARIANT=divider run RUN_SCRIPT=$(abspath flow/scripts/top/divider_balance.tcl) \
+	      RUN_LOG_NAME_STEM=5_4_divider CORNERS=slow ECO_STAGE=func_slow \
+	      ECO_SDC=$(abspath constraints/jc_top.func.sdc) ECO_DB=$(abspath $(DIVIDER_RESULTS))/5_4_eco.odb >/dev/null && \
+	    test -f $(DIVIDER_RESULTS)/divider.done && \
+	    $(TOP_FLOW) FLOW_VARIANT=divider run RUN_SCRIPT=$(abspath flow/scripts/common/eco_route.tcl) \
+	      RUN_LOG_NAME_STEM=5_5_divider_route CORNERS=slow ECO_DB=$(abspath $(DIVIDER_RESULTS))/5_4_eco.odb \
+	      FLOW_SCRIPTS_COMMON=$(abspath flow/scripts/common) >/dev/null && \
+	    test -f $(DIVIDER_RESULTS)/eco_route.done && \
+	    $(STAMP) write $(DIVIDER_RESULTS)/divider.stamp $(TOP_DIVIDER_INPUTS); }
+
 # hold and setup repair on the routed database, then fill, final report and the GDS with the
 # partition's layout merged
-eco-top: spares-top
+eco-top: divider-top
 	$(STAMP) check $(TOP_DIR)/eco.stamp $(TOP_ECO_INPUTS) || \
-	  { $(call eco_flow,$(TOP_FLOW),$(SPARE_RESULTS),$(TOP_FINAL),constraints/jc_top,$(TOP_ECO_HOLD_MARGIN),ECO_REPAIR_DESIGN=10 ECO_DELAY_CELL_SLEW=213) && \
+	  { $(call eco_flow,$(TOP_FLOW),$(DIVIDER_RESULTS),$(TOP_FINAL),constraints/jc_top,$(TOP_ECO_HOLD_MARGIN),ECO_REPAIR_DESIGN=10 ECO_DELAY_CELL_SLEW=213) && \
 	    $(STAMP) write $(TOP_DIR)/eco.stamp $(TOP_ECO_INPUTS); }
 
 final-top: eco-top
