@@ -311,9 +311,9 @@ another domain. The top was then laid out again from its RTL.
      - serious
      - The status word register has no reset and loads only from an idle
        channel. A core reset neither clears the request nor starts a transfer.
-       The request is cleared only when the core reset and the ring's
-       handshake reset are both seen, as at power-on, and no transfer starts
-       while the ring's handshake reset is seen.
+       The request is cleared only when the core reset and the ring node's
+       reset are both seen, as at power-on, and no transfer starts while the
+       ring node's reset is seen.
      - core_reset run, ten 40 ns core resets from 1 to 19 core cycles after
        a status request and one one-cycle reset; the four-state check's STATUS
        reads; the reset spread simulation's core runs
@@ -323,17 +323,65 @@ another domain. The top was then laid out again from its RTL.
        starts an apply and ``req`` after it, it sent the core a torn held set.
      - serious
      - ``req`` and the held set take their reset from a two-stage register
-       of ``ring_rst`` in the ring domain and act at one edge. The pending
-       apply keeps ``ring_rst``, because it is one register whose value before
-       the edge serves both. On the core side
+       of ``ring_rst`` in the ring domain and act at one edge, as every other
+       ring node register does since RD-5. On the core side
        a reset that reaches ``ack``, the reload request, the status request or
        the status word register at different edges leaves a state that the
        reload, which follows every core reset, or the next status transfer
        repairs, and the ring never changes the held set while ``req`` or the
        synchronized ``ack`` is high. That side needs no change.
-     - reset spread simulation (``make reset-spread``), fails on release 1.3
-       in 60 of 156 runs; ring_reset run, one-edge ring resets with status
-       requests raised in the handshake reset and APPLY at q+2 and q+3
+     - reset spread simulation (``make reset-spread``), its runs at the edge
+       that starts an apply fail on release 1.3 in 60 of 156 runs; ring_reset
+       run, one-edge ring resets with status requests raised in the ring
+       node's reset
+
+Reset defects of release 1.4
+----------------------------
+
+After release 1.4 a ring reset that reaches the ring node's registers at
+different edges was found to reach the core one edge earlier than RD-4 covers,
+and the power-on sequence of the integration notes did not wait for the ring
+node's reset. Every register of the ring node was then checked for a path from
+``ring_rst`` to its reset, its enable or its data, and the top was laid out
+again from its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RD-5
+     - The shadows, the pending apply and the write strobe took ``ring_rst``
+       itself. A ring reset that reached the shadows before the edge W that
+       registers an APPLY, and the pending apply and the write strobe after
+       it, started an apply of reset or partly reset shadows at W+1, which the
+       core loaded. The same held for an apply pending when the channel turns
+       idle. The lanes stopped, or ran with a torn set, and STATUS showed
+       nothing wrong.
+     - serious
+     - Every ring node register takes its reset and its write strobe from the
+       node reset, a two-stage register of ``ring_rst`` in the ring domain
+       (``u_node_rst_sync``), which is the only load of ``ring_rst``. The
+       node's first transaction after a release moves from ring edge q+2 to
+       q+4, and the interface states it.
+     - reset spread simulation, runs at the APPLY edge and at the edge where
+       the channel turns idle with an apply pending, which fail on release
+       1.4 in 112 of 364 runs; ring_reset run, APPLY at q+3 dropped and at q+4
+       and q+5 taken
+   * - RD-6
+     - The power-on sequence let ``rst_core_n`` go before the ring node's
+       reset had reached ``req`` and the held set. The core could leave reset,
+       see a power-up ``req`` and load a power-up held set.
+     - serious
+     - The sequence releases ``rst_core_n`` no earlier than the fourth
+       ``clk_ring`` edge after ``rst_ring_n`` is asserted (integration notes,
+       Reset sequence).
+     - a document change alone; the four-state check and the bench power on
+       with ``rst_core_n`` held past that edge
 
 Surviving mutants
 -----------------
@@ -354,13 +402,14 @@ draw first let a mutant of the new logic survive (the ring reset not reaching
 the shadow ``pilot_min``), and the pilot_fade run now ends with a ring reset and
 LOP_LIMIT reads that catch it.
 
-With the mends of the reset defects the default draw first let the handshake
-reset's gate on the ring's status take survive (``!handshake_rst`` stuck at 1).
-The ring_reset run now raises status requests while the handshake is in reset,
-and its STATUS reads catch it. On commit ``9ad138b`` the top's default draw
-catches 29 of 30 and 20 of 20, the SRAM write clock being the survivor, and the
-``--seed 2`` draw 26 of 30 and 19 of 20. That draw's survivors are in logic
-older than both changes: a valid-line constant, the CORDIC's ``phase[0]``, a
+With the mends of the reset defects of release 1.3 the default draw first let
+the reset's gate on the ring's status take survive (``!node_rst`` stuck at 1).
+The ring_reset run now raises status requests while the ring node is in reset,
+and its STATUS reads catch it. On commit ``dcc4d07``, with the ring node's
+reset of RD-5, the top's default draw catches 29 of 30 and 20 of 20, the SRAM
+write clock being the survivor, and the ``--seed 2`` draw 26 of 30 and 19 of
+20. That draw's survivors are in logic
+older than the reset mends: a valid-line constant, the CORDIC's ``phase[0]``, a
 phase interpolator reset and the gearbox, which have no better test yet, and
 the status edge detect of ``jc_ring_node`` (``sreq_s_d`` stuck at 0), answered
 below.

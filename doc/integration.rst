@@ -9,52 +9,49 @@ chip must provide, what it receives and what the hand-off views contain. The
 port timing at cycle level and the register map are those of the interface
 document.
 
-The notes describe release 1.4, which is release 1.3 with four reset defects
-of the top mended in its RTL and the top laid out again from that RTL. Release
-1.4 is built by run 30 with ``make release THREADS=14`` from a clean clone.
-Both levels pass their whole sign-off runs and ``signoff run --release`` on
-that build, and the project's flat timing, its clock report and every hand-off
-check pass as well. Each figure below names the run that gave it.
+The notes describe release 1.5, which is release 1.4 with the ring node's
+reset mended in the top's RTL and the top laid out again from that RTL.
+Release 1.5 is built by run 32 with ``make release THREADS=14`` from a clean
+clone. Both levels pass their whole sign-off runs and ``signoff run
+--release`` on that build, and the project's flat timing, its clock report and
+every hand-off check pass as well. Each figure below names the run that gave
+it.
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
 
-Release 1.4 changes no port, register or field. Its four mends (design
-review, Reset defects of release 1.3) are seen at the ports only around a
-reset, with the exact cycles given in the interface document, sections Resets,
-Apply and reload and Status return.
+Release 1.5 changes no port, register or field. Its mend (design review, Reset
+defects of release 1.4) is seen at the ports only around a ring reset, with the
+exact cycles given in the interface document, section Resets.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 41 41
 
    * - Case
-     - Release 1.3
      - Release 1.4
-   * - Core reset, estimator
-     - The loop restarts with the reloaded PRESET_FREQ only if the held
-       CONTROL restart is set and the reload lands after the ``clk_d4``
-       domain has left reset. Otherwise it runs from the reset preset 0.
-     - The load that ends the reload restarts the loop with the reloaded
-       PRESET_FREQ whatever CONTROL restart is, also when it lands while the
-       ``clk_d4`` domain is still in reset. The restart is counted in
-       restart_count only if the held CONTROL restart is set.
-   * - Core reset, status channel
-     - The reset clears the status request and the status word register.
-       STATUS can show 0x000, a word that the core never held, or keep a stale
-       word after a short reset.
-     - The reset clears neither. A transfer in flight completes, none starts
-       during the reset, and STATUS keeps the last word taken.
-   * - Ring reset, handshake
-     - ``req`` and the held set take the asynchronously asserted ring reset
-       directly, so it can reach them at different edges and send the core a
-       torn held set.
+     - Release 1.5
+   * - Ring reset, ring node
      - ``req``, the held set and the status handshake take a two-stage
-       register of the ring reset. With ``rst_ring_n`` high before ring edge
-       q, they are reset from the third ring edge after the assertion to q+3
-       and run from q+4. An APPLY taken at q+2 or q+3 stays pending. The
-       shadows, the pending apply, the forwarding stage and the status copy
-       keep the direct ring reset.
+       register of the ring reset, but the shadows, the pending apply, the
+       write strobe, the forwarding stage and the status copy take the
+       asynchronously asserted ring reset itself. A reset that reaches the
+       shadows before the edge that registers an APPLY and the pending apply
+       after it sends the core reset or torn shadows. The first transaction
+       taken after a release is the one at ring edge q+2.
+     - Every ring node register takes the two-stage register of the ring
+       reset, so a ring reset acts on the whole node at one ring edge, the
+       third after ``rst_ring_n`` is asserted. An APPLY that meets it is
+       either dropped or started with the whole set written before it. With
+       ``rst_ring_n`` high before ring edge q, the first transaction taken is
+       the one at q+4, and those at the first two ring edges after the
+       assertion are still taken and forwarded.
+   * - Power-on sequence
+     - ``rst_core_n`` is released no earlier than the fifth core edge after
+       the ``div_sync`` pulse is registered.
+     - ``rst_core_n`` is also held until the fourth ``clk_ring`` edge after
+       ``rst_ring_n`` is asserted, so that the core cannot load a power-up
+       held set (Reset sequence).
 
 The wait before STATUS is polled after a core reset alone is given under Reset
 sequence.
@@ -68,8 +65,9 @@ its RTL. Its netlist, SPEF and GDS, its own LEF and Liberty views and its
 resolved constraints are therefore new. It carries 304 spare cells in 19
 clusters for a metal-only fix (specification, Spare cells).
 
-Earlier releases are built from their own commits, release 1.3 from
-``85e1589`` and release 1.2 from ``3e6cb39``, for example::
+Earlier releases are built from their own commits, release 1.4 from
+``eb72c5d``, release 1.3 from ``85e1589`` and release 1.2 from ``3e6cb39``,
+for example::
 
    git checkout 85e1589
    make release THREADS=14
@@ -92,22 +90,23 @@ Sign-off
    * - ``jc_top``, release 1.2 (run 25)
      - +35.5 ps
      - +18.2 ps
-   * - ``jc_top``, release 1.4 (run 30)
-     - +9.8 ps
-     - +11.1 ps
-   * - ``jc_subcarrier``, releases 1.2 to 1.4 (runs 25 and 30)
+   * - ``jc_top``, release 1.5 (run 33)
+     - +45.4 ps
+     - +15.2 ps
+   * - ``jc_subcarrier``, releases 1.2 to 1.5 (runs 25 and 33)
      - +26.1 ps
      - +8.5 ps
 
-In release 1.4 (run 30) the top's worst setup path at SS runs from
-``u_config.offset[15]`` to ``u_delay_line.valid_delay_1[2]``, and its worst
-hold path at FF from ``u_handoff.est_phase[33]`` to the scan input of
-``u_delay_line.partition_data[68]``. Paths that end on an SRAM rest on its
+In release 1.5 (run 33) the top's worst setup path at SS runs from the
+``div_sync`` port to ``u_divider.sync_1``, and its worst hold path at FF, in
+``shift``, from ``ring_in_data[6]`` to ``u_ring_node.ring_out_data[6]`` (+20.3
+ps in ``func``, from ``u_config.restart_req`` to
+``u_estimator_config.restart_d4``). Paths that end on an SRAM rest on its
 typical-only model, so their slacks are estimates. The partition's figures are
 those of the layout that every release since 1.2 keeps, and its worst setup
 path at SS is its ``clk_d2_out`` window (see Clocks). The project's flat
-timing, which times both routed levels together, gives +9.8 ps of setup at SS
-and +8.5 ps of hold at FF in run 30, against +38.7 ps and +8.5 ps for release
+timing, which times both routed levels together, gives +63.0 ps of setup at SS
+and +8.5 ps of hold at FF in run 33, against +38.7 ps and +8.5 ps for release
 1.2 (run 25).
 
 Pins
@@ -169,73 +168,73 @@ registers must therefore be timed against these arrivals:
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Mean arrival at the top's registers, release 1.4 (run 30, sign-off)
+   * - Mean arrival at the top's registers, release 1.5 (run 33, sign-off)
      - SS
      - TT
      - FF
    * - ``clk_core``, ``func``
-     - 416.3 ps
-     - 322.3 ps
-     - 267.7 ps
+     - 438.3 ps
+     - 336.3 ps
+     - 276.8 ps
    * - ``clk_core``, ``shift``
-     - 409.6 ps
-     - 312.9 ps
-     - 257.0 ps
+     - 430.3 ps
+     - 327.5 ps
+     - 267.7 ps
    * - ``clk_d4``
-     - 414.7 ps
-     - 311.7 ps
-     - 252.7 ps
+     - 426.7 ps
+     - 321.5 ps
+     - 261.4 ps
    * - ``clk_d2`` (lane registers)
-     - 432.6 ps
-     - 339.8 ps
-     - 289.5 ps
+     - 432.4 ps
+     - 339.6 ps
+     - 289.4 ps
    * - ``clk_ring``
-     - 250.2 ps
-     - 180.6 ps
-     - 142.3 ps
+     - 267.4 ps
+     - 193.1 ps
+     - 151.8 ps
 
 The insertion across the hierarchy, from the corner pin to every register of
 the top and of the four partitions, is that of the flat clock report of release
-1.4 (run 30):
+1.5 (run 33):
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Flat insertion, release 1.4 (run 30)
+   * - Flat insertion, release 1.5 (run 33)
      - SS
      - FF
      - Limit
    * - ``clk_core``, latest register or SRAM clock pin
-     - 475.5 ps
-     - 317.0 ps
+     - 487.1 ps
+     - 316.3 ps
      - 595 ps
    * - ``clk_core``, register arrivals from earliest to latest
-     - 381.2 to 442.1 ps
-     - 232.8 to 294.5 ps
+     - 400.4 to 454.0 ps
+     - 260.4 to 294.8 ps
      - 100 ps apart
    * - ``clk_d4``, latest register
-     - 452.9 ps
-     - 278.2 ps
+     - 468.5 ps
+     - 290.9 ps
      - 714 ps
    * - ``clk_d2``, latest lane register
-     - 475.8 ps
+     - 475.7 ps
      - 319.7 ps
      - 714 ps
    * - ``clk_ring``, latest register, from its north pin
-     - 293.5 ps
-     - 168.3 ps
+     - 328.0 ps
+     - 187.7 ps
      -
 
 The partition expects one ``clk_core`` arrival at the four partition pins and
 adds its own tree behind the pin. In its own sign-off (run 25) the mean
 register arrival is 233.0 ps after the pin at SS and 146.9 ps at FF. Its timing
-views of run 25, which release 1.4 ships unchanged, carry clock tree paths from
+views of run 25, which release 1.5 ships unchanged, carry clock tree paths from
 79.1 to 231.9 ps at SS and from 62.9 to 157.9 ps at FF.
 
 Each divider flop is clocked from an early tap of the ``clk_core`` tree, so
 that the divided clock reaches its registers when ``clk_core`` reaches the
-registers it crosses with. The flat clock report of release 1.4 (run 30)
+registers it crosses with. The flat clock report of release 1.5 (run 33)
 gives each flop's offset from the mean ``clk_core`` arrival at the registers of
 its level, and the mean skew of its crossing pairs, which must stay within
 20 ps either way:
@@ -244,22 +243,24 @@ its level, and the mean skew of its crossing pairs, which must stay within
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Divider flop, release 1.4 (run 30)
+   * - Divider flop, release 1.5 (run 33)
      - Offset, SS and FF
      - Mean pair skew, SS and FF
      - Worst pair, SS and FF
    * - ``u_divider.d4_q`` (top, ``clk_d4``)
-     - -202.0 and -137.0 ps
-     - +17.8 and +5.2 ps
-     - 30.9 and 36.1 ps
+     - -221.1 and -143.8 ps
+     - -3.1 and -4.1 ps
+     - 28.2 and 32.8 ps
    * - ``u_scN/u_divider/d2_q`` (``clk_d2``)
-     - -113.3 to -113.5 and -68.2 to -68.5 ps
-     - +6.3 to +7.8 and +9.5 to +10.7 ps
-     - 23.7 and 16.8 ps
+     - -113.3 to -113.5 and -68.1 to -68.5 ps
+     - +6.2 to +7.6 and +9.9 to +10.4 ps
+     - 22.4 and 15.2 ps
 
-The worst pair of ``clk_d4`` is on its crossing from ``clk_core`` at SS
-(23.6 ps the other way) and on its crossing to ``clk_core`` at FF (33.7 ps the
-other way). Every ratio-crossing pair is within the 60 ps limit at both
+The worst pair of ``clk_d4`` is on its crossing from ``clk_core`` at both
+corners (24.0 ps and 27.9 ps the other way). The top's flow measures the
+divide-by-4 flop's mean pair skew on the routed wires and adds delay ahead of
+its early tap (``make divider-top``), which put one delay buffer there in run
+33. Every ratio-crossing pair is within the 60 ps limit at both
 corners.
 
 Equalizer phase
@@ -291,13 +292,16 @@ dividers have no reset and are phased only by ``div_sync``.
    low.
 2. Pulse ``div_sync`` for one core cycle while ``rst_core_n`` is low. Release
    ``rst_core_n`` no earlier than the fifth core edge after the edge that
-   registers the pulse, so that both divided clocks are running in phase before
-   any logic on them leaves reset.
+   registers the pulse and no earlier than the fourth ``clk_ring`` edge after
+   ``rst_ring_n`` is asserted, so that both divided clocks are running in
+   phase before any logic on them leaves reset.
 3. Release ``rst_ring_n`` and ``rst_core_n`` in either order. After the core
    reset the block asks the ring side for the held configuration by itself. Its
    reset values leave the lanes disabled.
-4. Write the ratios, offsets, loop gains, preset frequency, timing scale,
-   loss-of-pilot limit, ``pilot_min`` and CONTROL enable, then write APPLY.
+4. From ring edge q+4, with ``rst_ring_n`` high before ring edge q (interface,
+   Resets), write the ratios, offsets, loop gains, preset frequency, timing
+   scale, loss-of-pilot limit, ``pilot_min`` and CONTROL enable, then write
+   APPLY.
 5. Poll STATUS until apply_busy is 0 and config_valid is 1. The lanes carry
    data from then on, and the phase words follow once acquiring is 0.
 
@@ -369,34 +373,34 @@ outputs 600 ps and -65 ps.
 
 The project's flat timing compares every partition port with its budget on
 the flat paths, counting from the partition's mean register clock. In release
-1.4 (run 30) every port is within its budget at both corners (``u_sc0`` to
+1.5 (run 33) every port is within its budget at both corners (``u_sc0`` to
 ``u_sc3``):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Flat timing, ``func``, release 1.4 (run 30)
+   * - Flat timing, ``func``, release 1.5 (run 33)
      - SS
      - FF
      - Budget
    * - Latest input
-     - 309.8 to 334.5 ps
-     - 161.1 to 185.2 ps
+     - 271.0 to 305.4 ps
+     - 163.3 to 181.3 ps
      - at most 350 ps
    * - Earliest input
-     - 21.8 to 33.7 ps
-     - -14.3 to -4.5 ps
+     - 47.0 to 60.1 ps
+     - 0.2 to 11.8 ps
      - at least -35 ps
    * - Lane hold need
-     - 31.9 to 34.5 ps
-     - 26.3 to 28.5 ps
+     - 32.2 to 33.5 ps
+     - 26.6 to 27.3 ps
      - at most 65 ps
 
 The lane hold need is how long the top's lane registers need a lane word held
-after the partition's mean register clock. In run 30 the latest input of every
-partition is ``est_strobe`` and the earliest is a bit of ``est_phase``, at both
-corners. The flat timing report names only the worst ports, so ``make
+after the partition's mean register clock. In run 33 the latest input is
+``sample_valid`` at SS (``div_sync`` for ``u_sc0``) and ``div_sync`` at FF, and
+the earliest is a bit of ``est_phase``, at both corners. The flat timing report names only the worst ports, so ``make
 divider-paths`` reports the latest ``div_sync`` path into each partition.
 
 ``div_sync`` is registered once at the top in ``u_divider.sync_1`` and
@@ -425,7 +429,7 @@ has only an inverted output, so some chains invert.
 
    * - Chains
      - Flops
-     - Length, release 1.4 (run 30)
+     - Length, release 1.5 (run 33)
      - Notes
    * - 0 to 15
      - partition k on ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``
@@ -449,7 +453,7 @@ has only an inverted output, so some chains invert.
      - three lockup latches between the lanes
 
 The lengths are those of the scan shift simulation on the routed top of
-release 1.4 (run 30) with its routed partitions, which shifted every chain and
+release 1.5 (run 33) with its routed partitions, which shifted every chain and
 passed. Chains 0 to 15 are those of the partition, unchanged since release
 1.2. The top's 14 reset synchronizer flops have an asynchronous reset and are
 on no chain, and neither are the spare flops, which have no scan input.

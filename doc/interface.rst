@@ -261,8 +261,10 @@ Resets
 
 ``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
 through two-stage synchronizers. A raw reset that is high just before edge r
-releases its domain's reset at edge r+1, and a register with a synchronous
-reset first operates normally at edge r+2.
+releases its domain's reset at edge r+1, and a register that takes that reset
+first operates normally at edge r+2. The ring node's registers take the ring
+domain's reset through one more two-stage register and operate two ring edges
+later (table below).
 
 .. list-table::
    :header-rows: 1
@@ -302,23 +304,25 @@ reset first operates normally at edge r+2.
    * - Release of ``rst_ring_n`` (high before ring edge q)
      - First cycle of operation
    * - Ring transactions
-     - The first transaction taken is the one registered at ring edge q+2. The
-       one at q+1 is neither taken nor forwarded.
-   * - Handshake state (``req``, the held set, the status acknowledge, the
-       status request flag and the edge detector of the status request)
+     - The first transaction taken is the one registered at ring edge q+4.
+       Those at q+1 to q+3 are neither taken nor forwarded.
+   * - Ring node registers (the forwarding stage, the shadows, the pending
+       apply, ``req``, the held set, the status copy, the status acknowledge,
+       the status request flag and the edge detector of the status request)
      - Reset at every ring edge from the third after ``rst_ring_n`` is
-       asserted to q+3, and operates normally from q+4. An APPLY taken at
-       q+2 or q+3 stays pending and starts at q+4 or later.
+       asserted to q+3, and operate normally from q+4.
 
-The handshake state is reset by the ring's handshake reset, which is the ring
-reset passed through a two-stage synchronizer in the ring domain. The shadows,
-the pending apply, the forwarding stage and the status copy are reset directly
-by the ring domain's reset.
+Every register of the ring node takes its reset from the node reset, which is
+the ring domain's reset passed through one more two-stage register in the ring
+domain. A ring reset therefore acts on all of them at one ring edge, the third
+after ``rst_ring_n`` is asserted. Transactions registered at the first two ring
+edges after the assertion are still taken and forwarded.
 
 While ``rst_core_n`` is asserted, the sample and pilot valids are 0, the SRAM
 read and write enables are 0, the valid line is cleared, ``est_strobe`` is 0,
 the configuration is not valid and the core requests a reload. While
-``rst_ring_n`` is asserted, ``ring_out_valid`` is 0 and the ring inputs are
+the ring node is in reset, from the third ring edge after ``rst_ring_n`` is
+asserted to ring edge q+3, ``ring_out_valid`` is 0 and the ring inputs are
 ignored. A reset of one domain alone leaves the other domain's traffic as it
 is.
 
@@ -559,9 +563,9 @@ transfer in flight across a ring reset completes after the release, and the
 next transfer brings the current word. STATUS therefore reads the core's
 current state a few ring cycles after a ring reset ends.
 
-The ring's handshake reset reaches the core through a two-stage synchronizer.
+The ring node's reset reaches the core through a two-stage synchronizer.
 While it is seen there the core starts no status transfer. The core's status
-request is cleared only when the core reset and the ring's handshake reset are
+request is cleared only when the core reset and the ring node's reset are
 asserted together, as at power-on.
 
 Where requests meet
@@ -619,11 +623,12 @@ Where requests meet
    * - Status change during a status transfer
      - Sent by the next transfer.
    * - ``rst_ring_n`` during a handshake
-     - The reset acts on ``req`` and the held set at one ring edge, so the
-       core is sent either the whole held set or no request. An apply that
-       starts at one of the two ring edges before that edge is sent whole and
-       lands. The pending apply and the status copy are cleared, and the
-       active set is kept. A load already
+     - The reset acts on every ring node register at one ring edge, so an
+       APPLY that meets it is either dropped or started with the whole set
+       written before it, and the core is sent either the whole held set or
+       no request. An apply that starts at one of the two ring edges before
+       that edge is sent whole and lands. The pending apply and the status
+       copy are cleared, and the active set is kept. A load already
        pending in the core completes with the held set, because the held set
        takes its reset values only once ``req`` is low.
    * - ``rst_core_n`` during a handshake, or an apply while the core is in

@@ -863,7 +863,7 @@ Crossings
      - The words change one core cycle after a ``clk_d2`` edge and are captured
        at the next one, timed in one core cycle.
    * - clk_ring and clk_core
-     - Only the handshake signals and the ring's handshake reset cross, each
+     - Only the handshake signals and the ring node's reset cross, each
        through a two-stage synchronizer.
        The held set and the status word are stable while they are sampled.
        These paths are bounded to one core period with clock latency ignored,
@@ -956,18 +956,18 @@ counters and state machines have one.
        restart is, so the loop restarts once more with the reloaded
        PRESET_FREQ. The ring side and its registers are unaffected.
    * - ``rst_ring_n``
-     - Resets the shadow registers, the pending apply, the forwarding stage
-       and the status copy. While it is asserted no ring transaction is taken
-       or forwarded. The ring node's handshake state (the request, the held
-       set, the status acknowledge, the status request flag and the edge
-       detector of the status request) takes its reset from the ring's
-       handshake reset, a two-stage synchronizer of the ring reset in the ring
-       domain. The reset therefore acts on the request and the held set at one
-       ring edge, and the core is sent either the whole held set or no
-       request. The pending apply is one register whose value before the edge
-       serves both. The held set takes the shadows' reset values only once the
-       request is low. The active configuration and all core traffic are
-       unaffected.
+     - Resets the ring node: the forwarding stage, the shadow registers, the
+       pending apply, the request, the held set, the status copy and the
+       status handshake. Every ring node register takes its reset from the
+       node reset, a two-stage register of the ring domain's reset, and no
+       register of the node sees the ring domain's reset itself. The reset
+       therefore acts on the whole node at one ring edge, the third after
+       ``rst_ring_n`` is asserted, so an APPLY that meets it is either dropped
+       or started with the whole set written before it, and the core is sent
+       either the whole held set or no request. While the node is in reset no
+       ring transaction is taken or forwarded. The held set takes the shadows'
+       reset values only once the request is low. The active configuration and
+       all core traffic are unaffected.
 
 The partition's reset input is a register at the top loaded from the core
 reset, and the partition registers it once more. The partitions therefore leave

@@ -24,58 +24,67 @@ run 25.
 
 ## Status
 
-Release 1.4 is release 1.3 with four reset defects of the top mended in its
-RTL, and the top laid out again from that RTL. The estimator now restarts with
-the reloaded PRESET_FREQ after a core reset whatever CONTROL restart is and
-even when the reload lands while the `clk_d4` domain is still in reset; a core
-reset no longer cuts a status transfer or clears the status word; and the ring
-node's request and held set take a ring reset at one ring edge (design review,
-rows RD-1 to RD-4). The partition is unchanged, and `make partition-check`
+Release 1.5 is release 1.4 with the ring node's reset mended in the top's RTL,
+and the top laid out again from that RTL. Every register of the ring node now
+takes the ring reset through one two-stage register, so a ring reset acts on
+the whole node at one ring edge and an APPLY that meets it is either dropped
+or started with the whole set written before it (design review, row RD-5). The
+node takes its first ring transaction at ring edge q+4 after a release instead
+of q+2 (interface, Resets). The power-on sequence of the integration notes
+holds `rst_core_n` until the fourth `clk_ring` edge after `rst_ring_n` is
+asserted (row RD-6). The partition is unchanged, and `make partition-check`
 finds its layout, GDS, LEF and Liberty views equal to run 25's in all 15
 figures.
 
-Release 1.4 is signed off by run 30, a clean checkout of commit `eb72c5d`
-built with `make release THREADS=14` from 20:00:10 to 22:40:46 UTC, exit
-status 0 (run record "Reset defects of release 1.3", section "Release
-run 30"). Both levels end their whole sign-off runs with records and `signoff
+The top's flow has a new stage, `divider-top`, which measures the divide-by-4
+flop's crossings on the routed top and adds delay ahead of its early clock tap
+(run record "Ring node reset of release 1.4"). Without it the first layout,
+run 31, failed the own clock report with a mean pair skew of -33.3 ps at SS.
+
+Release 1.5 is signed off by run 33, `make release THREADS=14` in the working
+folder at commit `fe20421`, from 02:46:49 UTC (section "Run 33" of that run
+record). Both levels end their whole sign-off runs with records and `signoff
 run --release` in SIGNOFF PASS, and the own flat timing, clock report,
 floorplan figures, four-state check, reset spread simulation, scan shift of
 every chain, every bad case and every hand-off check pass. `signoff/pending`
-is empty. Run 29, a build of the same sources in the working folder, gave the
-same figures.
+is empty. Run 33 is not a clean clone: its top stages up to the spare cells
+were built by run 32, a clean clone of `dcc4d07` that was stopped in the
+routed ECO, and copied over with stamps over equal inputs. A clean-clone
+`make release` of this release has not been run and stays open.
 
 The change CR-1 ECO flow that built release 1.3 on release 1.2's routed top
 (`flow/start.mk`, `flow/cr1.mk`, `flow/scripts/top/cr1_eco.tcl`,
 `eco/cr1_patch.tcl`, `tests/release_vectors.py`) is kept in the tree outside
 the build and CI. It runs at commit `85e1589` (`git checkout 85e1589` and
-`make release THREADS=14`), which builds release 1.3.
+`make release THREADS=14`), which builds release 1.3. Release 1.4 is built
+from commit `eb72c5d` the same way.
 
-| Target | Limit | Measured (run 30) | Source |
+| Target | Limit | Measured (run 33) | Source |
 |---|---|---|---|
 | Throughput | 16 samples per core cycle | 16 | sign-off bench, workload test |
 | Pilot pin to partition port | at most 9 clk_d4 cycles | 8.25 (33 core cycles) | specification, Latency |
 | Partition cells (estimate 24,000) | at most 72,000 | 21,135 synthesized, 20,090 without buffers and ties | sign-off size |
-| Top's own cells (estimate 14,000) | at most 42,000 | 18,869 synthesized, 17,921 without buffers and ties | sign-off size |
-| Setup at SS, TT and FF, extracted | 0 ps | partition +24.4 ps (TT, the `clk_d2_out` window), top +9.8 ps (SS, `u_config.offset[15]` to `u_delay_line.valid_delay_1[2]`) | sign-off slack |
-| Hold at SS, TT and FF, extracted | 0 ps | partition +8.5 ps (FF), top +11.1 ps (FF, `u_handoff.est_phase[33]` to a scan input of `u_delay_line.partition_data[68]`) | sign-off slack |
-| Flat timing, SS and FF, both modes | 0 ps | setup +9.8 ps, hold +8.5 ps | own flat timing |
-| Partition port budgets in flat timing | input 350 ps, input min -35 ps, output hold 65 ps | input 334.5 ps (SS, `u_sc3`), input min -14.3 ps (FF), output hold 34.5 ps (SS) | own flat timing |
-| clk_core insertion from the corner pin | 595 ps | 475.5 ps SS, 317.0 ps FF | own clock report |
-| Divided clock insertion | 714 ps | clk_d4 452.9 ps, clk_d2 475.8 ps (SS) | own clock report |
-| Skew per domain across the hierarchy | 100 ps | clk_core 60.9 ps, clk_d4 17.4 ps, clk_d2 10.0 ps (SS) | own clock report |
-| Skew at ratio-crossing pairs, SS and FF | 60 ps | 36.1 ps (clk_d4 to clk_core, FF), 23.7 ps (clk_core to clk_d2, SS) | own clock report |
-| Mean pair skew of each divider, SS and FF | 20 ps either way | +5.2 to +17.8 ps (the top's divide-by-4 at SS is the largest) | own clock report |
+| Top's own cells (estimate 14,000) | at most 42,000 | 18,738 synthesized, 17,797 without buffers and ties | sign-off size |
+| Setup at SS, TT and FF, extracted | 0 ps | partition +24.4 ps (TT, the `clk_d2_out` window), top +45.4 ps (SS, `div_sync` to `u_divider.sync_1`) | sign-off slack |
+| Hold at SS, TT and FF, extracted | 0 ps | partition +8.5 ps (FF), top +15.2 ps (FF, `shift`, `ring_in_data[6]` to `u_ring_node.ring_out_data[6]`; `func` +20.3 ps) | sign-off slack |
+| Flat timing, SS and FF, both modes | 0 ps | setup +63.0 ps, hold +8.5 ps | own flat timing |
+| Partition port budgets in flat timing | input 350 ps, input min -35 ps, output hold 65 ps | input 305.4 ps (SS, `u_sc3`), input min 0.2 ps (FF, `u_sc1`), output hold 33.5 ps (SS) | own flat timing |
+| clk_core insertion from the corner pin | 595 ps | 487.1 ps SS, 316.3 ps FF | own clock report |
+| Divided clock insertion | 714 ps | clk_d4 468.5 ps, clk_d2 475.7 ps (SS) | own clock report |
+| Skew per domain across the hierarchy | 100 ps | clk_core 53.6 ps, clk_d4 23.3 ps, clk_d2 9.7 ps (SS) | own clock report |
+| Skew at ratio-crossing pairs, SS and FF | 60 ps | 32.8 ps (clk_core to clk_d4, FF), 22.4 ps (clk_core to clk_d2, SS) | own clock report |
+| Mean pair skew of each divider, SS and FF | 20 ps either way | -4.1 to +10.4 ps (the top's divide-by-4: -3.1 ps SS, -4.1 ps FF) | own clock report |
 | Die area (goals) | partition 5,200 um2, top 34,250 um2 | 5,187.3 and 34,169 um2 | sign-off goals |
 | Partition utilization | 58% | 58.3% of the core at the floorplan, 63.0% routed | floorplan figures |
 | Channels between partitions | at most 12 um | 4.0 um | floorplan figures |
-| SLVT share | at most 35% | partition 27.9%, top 9.0% | floorplan figures |
-| Static IR drop | partition 1.0%, top 1.5%, sum 2.5% per rail | partition 0.38% VDD, 0.40% VSS; top 1.36% VDD, 1.30% VSS; sums 1.73% and 1.71% | sign-off ir |
-| Power, workload at TT | none | top 91.0 mW (estimate), partition 12.4 mW | sign-off power |
+| SLVT share | at most 35% | partition 27.9%, top 8.7% | floorplan figures |
+| Static IR drop | partition 1.0%, top 1.5%, sum 2.5% per rail | partition 0.38% VDD, 0.40% VSS; top 1.28% VDD, 1.24% VSS; sums 1.66% and 1.64% | sign-off ir |
+| Power, workload at TT | none | top 90.8 mW (estimate), partition 12.4 mW | sign-off power |
 | DRC, LVS | none beyond a stock block's markers | none at either level | sign-off drc and lvs |
 | Coverage | 90% lines and branches | partition 99.4% and 99.6%, top 99.6% and 99.7% | sign-off coverage |
 | Mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 | sign-off mutants |
 | Scan chains shift | every chain | 4 partition and 20 top chains pass | own scan shift simulation |
-| Reset arrival spread | every mix whole | 156 of 156 runs (release 1.3's RTL: 60 of 156 torn) | own reset spread simulation |
+| Reset arrival spread | every mix whole | 364 of 364 runs at three ring edges of an apply and two core edges (release 1.4's RTL: 112 of 364 torn) | own reset spread simulation |
 | Hand-off views | each checked | every LEF, Liberty and resolved SDC check passes | make handoff |
 
 The top's IR drop and power include each partition's power from its own
@@ -127,15 +136,17 @@ always at 14 threads. `make partition-check` compares the partition with run
 25's layouts (`runs/release_1_2_layout.json`, written by
 `scripts/layout_digest.py`). The top's stages are `synth-top`, `place-top`,
 `cts-top` (tree and hold repair), `grt-top`, `route-top`, `spares-top` (the
-spare cells on the routed top), `eco-top` (repair on the routed database in
-rounds) and `final-top` (final report and the GDS with the partition merged).
-Release 1.4 was built at 14 threads, and its placement repeats only at that
-count. `make pictures` draws both routed layouts into `runs/`, and `make
+spare cells on the routed top), `divider-top` (the divide-by-4 flop's clock
+against its crossings, measured on the routed wires), `eco-top` (repair on the
+routed database in rounds) and `final-top` (final report and the GDS with the
+partition merged). Release 1.5 was built at 14 threads, and its placement
+repeats only at that count. `make pictures` draws both routed layouts into `runs/`, and `make
 pin-maps` writes the pin tables of the integration notes. `build/` holds every
 result and is never committed.
 
-Release 1.3 is built from commit `85e1589` and release 1.2 from commit
-`3e6cb39`, each with `git checkout` and `make release THREADS=14`.
+Release 1.4 is built from commit `eb72c5d`, release 1.3 from commit `85e1589`
+and release 1.2 from commit `3e6cb39`, each with `git checkout` and `make
+release THREADS=14`.
 
 ## Layout of the repository
 
