@@ -120,7 +120,7 @@ the west strip. The partition has its inputs and its scan outputs on the west
 edge and drives its lane word and ``clk_d2_out`` on the east edge, all on M4.
 
 The tables are written by ``make pin-maps`` from the routed databases of
-release 1.4 (run 30). They equal those of releases 1.2 and 1.3, because the top
+release 1.5 (run 33). They equal those of releases 1.2 to 1.4, because the top
 keeps its ports, outline and pin places and the partition keeps its layout.
 
 .. include:: pins_jc_top.rst
@@ -148,7 +148,7 @@ Clocks
      - The chip control clock, asynchronous to ``clk_core``. Replaced inside
        the block by ``clk_core`` in ``shift`` mode.
 
-The pin places are those of the hand-off LEF of release 1.4 (run 30).
+The pin places are those of the hand-off LEF of release 1.5 (run 33).
 
 The block makes ``clk_d4`` and ``clk_d2`` itself and drives no clock out.
 Inside, each partition receives ``clk_core`` on its west pin and returns its
@@ -406,11 +406,11 @@ divider-paths`` reports the latest ``div_sync`` path into each partition.
 ``div_sync`` is registered once at the top in ``u_divider.sync_1`` and
 reaches the four partition pins through an inverter at the flop, a BUFx12f
 (``div_sync_drive``) beside it and a BUFx12f (``div_sync_fanout``) in the
-channel west of the partitions. At SS in release 1.4 (run 30) the flop's clock
-arrives at 453.9 ps, and the path to ``u_sc3`` takes 75.5 ps from clock to
-output, 21.8 ps in the inverter, 23.2 ps in ``div_sync_drive`` and 61.1 ps in
+channel west of the partitions. At SS in release 1.5 (run 33) the flop's clock
+arrives at 487.1 ps, and the path to ``u_sc3`` takes 74.9 ps from clock to
+output, 21.4 ps in the inverter, 22.2 ps in ``div_sync_drive`` and 72.9 ps in
 ``div_sync_fanout`` with its input wire. ``u_sc3`` is the latest of the four,
-with 483.9 ps of setup slack at its ``u_divider/sync_2`` at SS and 683.1 ps at
+with 440.0 ps of setup slack at its ``u_divider/sync_2`` at SS and 650.3 ps at
 FF.
 
 Scan
@@ -536,28 +536,27 @@ and the partition's abstract, so the top's power and IR figures are estimates.
      - Share
      - VDD
      - VSS
-   * - Top, release 1.4 (run 30, estimate)
+   * - Top, release 1.5 (run 33, estimate)
      - 1.5%
-     - 1.36%
-     - 1.30%
-   * - Partition (run 30)
+     - 1.28%
+     - 1.24%
+   * - Partition (run 33)
      - 1.0%
-     - 0.38%
+     - 0.37%
      - 0.40%
-   * - Sum, release 1.4 (estimate)
+   * - Sum, release 1.5 (estimate)
      - 2.5%
-     - 1.73%
-     - 1.71%
+     - 1.66%
+     - 1.65%
 
 The sums are those of the unrounded drops. The top's worst drops in release
-1.4 (run 30) are 9.51 mV on VDD, at the clock buffer of ``u_sram2`` at
-(30.8, 61.3) um, and 9.10 mV on VSS, at a clock tree load cell at
-(31.2, 83.7) um. Under the sustained workload the sign-off power check of run
-30 gives 91.01 mW at TT (estimate). Of this, 83.81 mW is counted in the macros
-and 7.20 mW in the top's own cells. In the macros each of the four partitions
-counts with the 12.41 mW of the partition's own sign-off in run 30, and the
-four SRAMs count with the remaining 34.18 mW, which is 22.18 mW of Liberty
-power and the 3 mW added for each SRAM.
+1.5 (run 33) are 8.98 mV on VDD, at the clock buffer of ``u_sram2`` at
+(30.8, 61.8) um, and 8.71 mV on VSS, at ``u_sram0`` at (24.1, 83.9) um. Under
+the sustained workload the sign-off power check of run 33 gives 90.77 mW at TT
+(estimate). Of this, 83.73 mW is counted in the macros and 7.05 mW in the
+top's own cells. In the macros each of the four partitions counts with the
+12.39 mW of the partition's own sign-off in run 33, and the four SRAMs count
+with the remaining 34.15 mW, which includes the 3 mW added for each SRAM.
 
 Hand-off views
 --------------
@@ -569,10 +568,12 @@ checks every view with one report each under ``checks``, and writes a manifest
 manifest is written even when a check fails. It also lists each file that the
 run's sign-off runs wrote into the tree with ``--record``, marked as equal to
 or different from the commit's, and its commit column names any other tracked
-file that differs from the commit. Release 1.4's manifest (run 30) lists 40
-files of commit ``eb72c5d``. The last is ``runs/signoff.csv``, which the run
-wrote and which differs from that commit's, since the commit still held release
-1.3's record. Run 30's record is committed after it.
+file that differs from the commit. Release 1.5's manifest (run 33) lists 40
+files of commit ``1540086``, with the README and these notes changed in the
+working folder while the run was going, which the manifest says. The last is
+``runs/signoff.csv``, which the run wrote and which differs from that commit's,
+since the commit still held release 1.4's record. Run 33's record is committed
+after it.
 
 .. list-table::
    :header-rows: 1
@@ -631,12 +632,12 @@ slack at every port must agree with the original constraints within 0.1 ps.
 ``tests/run_resolved_sdc_case.sh`` shows the check failing on a changed input
 delay and on a file that sources the sign-off SDC procedures.
 
-In the hand-off of release 1.4 (run 30) every check passes: both LEF checks,
+In the hand-off of release 1.5 (run 33) every check passes: both LEF checks,
 the five Liberty checks (the partition at SS, FF and TT, the top at SS and FF)
 and the four resolved constraint checks. The largest difference between a view
 and its routed netlist is 0.030 ps on the partition, at the clock-to-output of
-``clk_d2_out``, and 0.220 ps on the top, at the clock-to-output of
-``scan_out[4]`` at FF. Setup, hold and clock tree paths agree to within
+``clk_d2_out``, and 0.155 ps on the top, at the clock-to-output of
+``scan_out[10]``. Setup, hold and clock tree paths agree to within
 0.001 ps.
 
 The partition's lane clock-to-output, which the views of release 1.0 gave up
@@ -660,7 +661,7 @@ is nearest the mean at SS. How far this moves the port slacks at FF is not
 measured. The pin names are those of the routed netlist, and the files must be
 written again after any change to it.
 
-On the routed netlists of release 1.4 (run 30) all four resolved files pass
+On the routed netlists of release 1.5 (run 33) all four resolved files pass
 their check, with every port slack unchanged to 0.0001 ps.
 
 Left out of the views

@@ -113,3 +113,68 @@ route database byte for byte that of run 31, and was stopped in the routed ECO
 once run 31's clock report had failed. Its top databases up to the spares
 stage, whose stamps name the same inputs as this tree's, are the start of run
 33, because run 31's own had been overwritten by the tree-stage trial.
+
+Run 33: the release
+-------------------
+
+``make release THREADS=14`` ran in the working folder at commit ``fe20421``
+(the documents of ``1540086`` and later changed alongside, which the manifest
+names) from 02:46:49 to 03:35:42 UTC and ended with exit status 0. The top's
+stages through the spare cells are run 32's; ``divider-top`` then measured the
+pair gap at -33.6 ps, added one delay buffer of 26.6 ps ahead of the early tap
+and routed the design again, and the routed ECO took two rounds, the second
+changing no net.
+
+.. code-block:: text
+
+   jc_subcarrier: 15 figures, 0 differ
+   layout check against runs/release_1_2_layout.json: PASS
+   SIGNOFF PASS jc_subcarrier: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat timing: PASS   clock report: PASS   floorplan figures: PASS
+     divider u_divider.d4_q SS: mean pair skew -3.1 ps; FF: -4.1 ps
+   XCHECK PASS: known after reset with div_sync, unknown without it, STATUS unknown without it and a ring reset, as expected
+   RESET SPREAD PASS: 364 runs, every active set whole and every STATUS current
+   scan shift: PASS (4 partition chains), scan shift: PASS (20 top chains)
+   spare cells: 304 in 19 clusters, 1.23% of the top cells
+   farthest top cell from its nearest cluster: 16.6 um (u_delay_line.partition_data[213] at (44.1, 26.9) um)
+   manifest of 40 files: build/handoff/manifest.csv
+   SIGNOFF PASS jc_subcarrier: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top figure
+     - Release 1.4 (run 30)
+     - Release 1.5 (run 33)
+   * - Setup, SS
+     - +9.8 ps
+     - +45.4 ps (``div_sync`` to ``u_divider.sync_1``)
+   * - Hold, FF
+     - +11.1 ps
+     - +15.2 ps (``shift``), +20.3 ps (``func``)
+   * - Synthesized cells
+     - 18,869
+     - 18,738
+   * - Worst ratio-crossing pair
+     - 36.1 ps
+     - 32.8 ps
+   * - Divide-by-4 mean pair skew, SS and FF
+     - +17.8 and +5.2 ps
+     - -3.1 and -4.1 ps
+   * - Partition's latest input (flat, SS)
+     - 334.5 ps
+     - 305.4 ps
+   * - IR drop VDD, VSS
+     - 1.36%, 1.30%
+     - 1.28%, 1.24%
+   * - SLVT share
+     - 9.0%
+     - 8.7%
+
+The partition's power in its own sign-off moved from 12.41 to 12.39 mW with
+the same layout, because the bench's vectors moved its first ring write from
+q+2 to q+4. Run 33 is not a clean clone, and no clean-clone ``make release``
+of release 1.5 has been run.

@@ -382,3 +382,33 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      - top 3,307 um2
      - Reset defects of release 1.3, "Release run 30"
+   * - 31
+     - both, release 1.5: ring node reset mended, top laid out again from RTL (working build of ``dcc4d07``, 14 threads)
+     - whole sign-off without ``--record`` and own checks; clock report failed
+     - partition +24.4, top +46.1
+     - 0
+     - partition +8.5, top +9.4
+     - 0
+     - 0
+     - top 3,261 um2
+     - Ring node reset of release 1.4, "Run 31: the first layout"
+   * - 32
+     - both, release 1.5: clean ``make release`` of ``dcc4d07``
+     - stopped in the top's routed ECO after run 31's clock report failed
+     - partition +24.4
+     - 0
+     - partition +8.5
+     - 0
+     -
+     -
+     - Ring node reset of release 1.4, "Run 31: the first layout"
+   * - 33
+     - both, release 1.5: ``make release`` of ``fe20421`` in the working folder, with the new ``divider-top`` stage on run 32's spares database
+     - whole sign-off and ``--release``
+     - partition +24.4, top +45.4
+     - 0
+     - partition +8.5, top +15.2
+     - 0
+     - 0
+     - top 3,259 um2
+     - Ring node reset of release 1.4, "Run 33: the release"

@@ -18,7 +18,7 @@ partitions stacked on the east side, lane registers along the east edge. The
 routed pictures are `runs/*_routed.png`, the placement pictures with the units
 told apart `runs/*_placement.png` (keys in `runs/*_placement.txt`), the
 global-route congestion `runs/*_congestion.png`, and `runs/jc_top_spares.png`
-marks the spare clusters. All are by `make pictures` on the build of run 29;
+marks the spare clusters. All are by `make pictures` on the build of run 33;
 the partition's pictures are of its release 1.2 layout, byte for byte those of
 run 25.
 
@@ -78,7 +78,7 @@ from commit `eb72c5d` the same way.
 | Partition utilization | 58% | 58.3% of the core at the floorplan, 63.0% routed | floorplan figures |
 | Channels between partitions | at most 12 um | 4.0 um | floorplan figures |
 | SLVT share | at most 35% | partition 27.9%, top 8.7% | floorplan figures |
-| Static IR drop | partition 1.0%, top 1.5%, sum 2.5% per rail | partition 0.38% VDD, 0.40% VSS; top 1.28% VDD, 1.24% VSS; sums 1.66% and 1.64% | sign-off ir |
+| Static IR drop | partition 1.0%, top 1.5%, sum 2.5% per rail | partition 0.37% VDD, 0.40% VSS; top 1.28% VDD, 1.24% VSS; sums 1.66% and 1.65% | sign-off ir |
 | Power, workload at TT | none | top 90.8 mW (estimate), partition 12.4 mW | sign-off power |
 | DRC, LVS | none beyond a stock block's markers | none at either level | sign-off drc and lvs |
 | Coverage | 90% lines and branches | partition 99.4% and 99.6%, top 99.6% and 99.7% | sign-off coverage |
