@@ -1117,7 +1117,10 @@ registers when ``clk_core`` reaches the partition's word registers. The top
 drives each lane strip from its ``clk_d2_out`` net through one stage of four
 BUFx24 buffers, each beside a quarter of the strip's registers, and delays a
 lane that arrives early ahead of all four. The top's divide-by-4 is placed and
-tapped in the same way for the estimator's crossings.
+tapped in the same way for the estimator's crossings. Its tap is delayed at the
+tree stage to the mean arrival of the top's registers, and then on the routed
+top by whole delay buffers until the mean skew of its crossing pairs, measured
+at SS on the extracted wires, is within half a buffer of 0.
 
 .. list-table::
    :header-rows: 1
