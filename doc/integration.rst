@@ -11,11 +11,11 @@ document.
 
 The notes describe release 1.5, which is release 1.4 with the ring node's
 reset mended in the top's RTL and the top laid out again from that RTL.
-Release 1.5 is built by run 32 with ``make release THREADS=14`` from a clean
-clone. Both levels pass their whole sign-off runs and ``signoff run
---release`` on that build, and the project's flat timing, its clock report and
-every hand-off check pass as well. Each figure below names the run that gave
-it.
+Release 1.5 is built by run 34 with ``make release THREADS=14`` from a clean
+clone of commit ``858f55f``. Both levels pass their whole sign-off runs with
+records and ``signoff run --release`` on that build, and the project's flat
+timing, its clock report and every hand-off check pass as well. Each figure
+below names the run that gave it.
 
 Changes from release 1.4
 ------------------------
@@ -90,14 +90,14 @@ Sign-off
    * - ``jc_top``, release 1.2 (run 25)
      - +35.5 ps
      - +18.2 ps
-   * - ``jc_top``, release 1.5 (run 33)
+   * - ``jc_top``, release 1.5 (run 34)
      - +45.4 ps
      - +15.2 ps
-   * - ``jc_subcarrier``, releases 1.2 to 1.5 (runs 25 and 33)
+   * - ``jc_subcarrier``, releases 1.2 to 1.5 (runs 25 and 34)
      - +26.1 ps
      - +8.5 ps
 
-In release 1.5 (run 33) the top's worst setup path at SS runs from the
+In release 1.5 (run 34) the top's worst setup path at SS runs from the
 ``div_sync`` port to ``u_divider.sync_1``, and its worst hold path at FF, in
 ``shift``, from ``ring_in_data[6]`` to ``u_ring_node.ring_out_data[6]`` (+20.3
 ps in ``func``, from ``u_config.restart_req`` to
@@ -106,7 +106,7 @@ typical-only model, so their slacks are estimates. The partition's figures are
 those of the layout that every release since 1.2 keeps, and its worst setup
 path at SS is its ``clk_d2_out`` window (see Clocks). The project's flat
 timing, which times both routed levels together, gives +63.0 ps of setup at SS
-and +8.5 ps of hold at FF in run 33, against +38.7 ps and +8.5 ps for release
+and +8.5 ps of hold at FF in run 34, against +38.7 ps and +8.5 ps for release
 1.2 (run 25).
 
 Pins
@@ -120,7 +120,7 @@ the west strip. The partition has its inputs and its scan outputs on the west
 edge and drives its lane word and ``clk_d2_out`` on the east edge, all on M4.
 
 The tables are written by ``make pin-maps`` from the routed databases of
-release 1.5 (run 33). They equal those of releases 1.2 to 1.4, because the top
+release 1.5 (run 34). They equal those of releases 1.2 to 1.4, because the top
 keeps its ports, outline and pin places and the partition keeps its layout.
 
 .. include:: pins_jc_top.rst
@@ -148,7 +148,7 @@ Clocks
      - The chip control clock, asynchronous to ``clk_core``. Replaced inside
        the block by ``clk_core`` in ``shift`` mode.
 
-The pin places are those of the hand-off LEF of release 1.5 (run 33).
+The pin places are those of the hand-off LEF of release 1.5 (run 34).
 
 The block makes ``clk_d4`` and ``clk_d2`` itself and drives no clock out.
 Inside, each partition receives ``clk_core`` on its west pin and returns its
@@ -168,7 +168,7 @@ registers must therefore be timed against these arrivals:
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Mean arrival at the top's registers, release 1.5 (run 33, sign-off)
+   * - Mean arrival at the top's registers, release 1.5 (run 34, sign-off)
      - SS
      - TT
      - FF
@@ -195,13 +195,13 @@ registers must therefore be timed against these arrivals:
 
 The insertion across the hierarchy, from the corner pin to every register of
 the top and of the four partitions, is that of the flat clock report of release
-1.5 (run 33):
+1.5 (run 34):
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Flat insertion, release 1.5 (run 33)
+   * - Flat insertion, release 1.5 (run 34)
      - SS
      - FF
      - Limit
@@ -234,7 +234,7 @@ views of run 25, which release 1.5 ships unchanged, carry clock tree paths from
 
 Each divider flop is clocked from an early tap of the ``clk_core`` tree, so
 that the divided clock reaches its registers when ``clk_core`` reaches the
-registers it crosses with. The flat clock report of release 1.5 (run 33)
+registers it crosses with. The flat clock report of release 1.5 (run 34)
 gives each flop's offset from the mean ``clk_core`` arrival at the registers of
 its level, and the mean skew of its crossing pairs, which must stay within
 20 ps either way:
@@ -243,7 +243,7 @@ its level, and the mean skew of its crossing pairs, which must stay within
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Divider flop, release 1.5 (run 33)
+   * - Divider flop, release 1.5 (run 34)
      - Offset, SS and FF
      - Mean pair skew, SS and FF
      - Worst pair, SS and FF
@@ -373,14 +373,14 @@ outputs 600 ps and -65 ps.
 
 The project's flat timing compares every partition port with its budget on
 the flat paths, counting from the partition's mean register clock. In release
-1.5 (run 33) every port is within its budget at both corners (``u_sc0`` to
+1.5 (run 34) every port is within its budget at both corners (``u_sc0`` to
 ``u_sc3``):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Flat timing, ``func``, release 1.5 (run 33)
+   * - Flat timing, ``func``, release 1.5 (run 34)
      - SS
      - FF
      - Budget
@@ -398,7 +398,7 @@ the flat paths, counting from the partition's mean register clock. In release
      - at most 65 ps
 
 The lane hold need is how long the top's lane registers need a lane word held
-after the partition's mean register clock. In run 33 the latest input is
+after the partition's mean register clock. In run 34 the latest input is
 ``sample_valid`` at SS (``div_sync`` for ``u_sc0``) and ``div_sync`` at FF, and
 the earliest is a bit of ``est_phase``, at both corners. The flat timing report names only the worst ports, so ``make
 divider-paths`` reports the latest ``div_sync`` path into each partition.
@@ -406,7 +406,7 @@ divider-paths`` reports the latest ``div_sync`` path into each partition.
 ``div_sync`` is registered once at the top in ``u_divider.sync_1`` and
 reaches the four partition pins through an inverter at the flop, a BUFx12f
 (``div_sync_drive``) beside it and a BUFx12f (``div_sync_fanout``) in the
-channel west of the partitions. At SS in release 1.5 (run 33) the flop's clock
+channel west of the partitions. At SS in release 1.5 (run 34) the flop's clock
 arrives at 487.1 ps, and the path to ``u_sc3`` takes 74.9 ps from clock to
 output, 21.4 ps in the inverter, 22.2 ps in ``div_sync_drive`` and 72.9 ps in
 ``div_sync_fanout`` with its input wire. ``u_sc3`` is the latest of the four,
@@ -429,7 +429,7 @@ has only an inverted output, so some chains invert.
 
    * - Chains
      - Flops
-     - Length, release 1.5 (run 33)
+     - Length, release 1.5 (run 34)
      - Notes
    * - 0 to 15
      - partition k on ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``
@@ -453,7 +453,7 @@ has only an inverted output, so some chains invert.
      - three lockup latches between the lanes
 
 The lengths are those of the scan shift simulation on the routed top of
-release 1.5 (run 33) with its routed partitions, which shifted every chain and
+release 1.5 (run 34) with its routed partitions, which shifted every chain and
 passed. Chains 0 to 15 are those of the partition, unchanged since release
 1.2. The top's 14 reset synchronizer flops have an asynchronous reset and are
 on no chain, and neither are the spare flops, which have no scan input.
@@ -536,11 +536,11 @@ and the partition's abstract, so the top's power and IR figures are estimates.
      - Share
      - VDD
      - VSS
-   * - Top, release 1.5 (run 33, estimate)
+   * - Top, release 1.5 (run 34, estimate)
      - 1.5%
      - 1.28%
      - 1.24%
-   * - Partition (run 33)
+   * - Partition (run 34)
      - 1.0%
      - 0.37%
      - 0.40%
@@ -550,12 +550,12 @@ and the partition's abstract, so the top's power and IR figures are estimates.
      - 1.65%
 
 The sums are those of the unrounded drops. The top's worst drops in release
-1.5 (run 33) are 8.98 mV on VDD, at the clock buffer of ``u_sram2`` at
+1.5 (run 34) are 8.98 mV on VDD, at the clock buffer of ``u_sram2`` at
 (30.8, 61.8) um, and 8.71 mV on VSS, at ``u_sram0`` at (24.1, 83.9) um. Under
-the sustained workload the sign-off power check of run 33 gives 90.77 mW at TT
+the sustained workload the sign-off power check of run 34 gives 90.77 mW at TT
 (estimate). Of this, 83.73 mW is counted in the macros and 7.05 mW in the
 top's own cells. In the macros each of the four partitions counts with the
-12.39 mW of the partition's own sign-off in run 33, and the four SRAMs count
+12.39 mW of the partition's own sign-off in run 34, and the four SRAMs count
 with the remaining 34.15 mW, which includes the 3 mW added for each SRAM.
 
 Hand-off views
@@ -568,12 +568,10 @@ checks every view with one report each under ``checks``, and writes a manifest
 manifest is written even when a check fails. It also lists each file that the
 run's sign-off runs wrote into the tree with ``--record``, marked as equal to
 or different from the commit's, and its commit column names any other tracked
-file that differs from the commit. Release 1.5's manifest (run 33) lists 40
-files of commit ``1540086``, with the README and these notes changed in the
-working folder while the run was going, which the manifest says. The last is
-``runs/signoff.csv``, which the run wrote and which differs from that commit's,
-since the commit still held release 1.4's record. Run 33's record is committed
-after it.
+file that differs from the commit. Release 1.5's manifest (run 34) lists 40
+files, each of commit ``858f55f`` with no file changed in the checkout. The
+last is ``runs/signoff.csv``, which the run wrote and which equals that
+commit's.
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +630,7 @@ slack at every port must agree with the original constraints within 0.1 ps.
 ``tests/run_resolved_sdc_case.sh`` shows the check failing on a changed input
 delay and on a file that sources the sign-off SDC procedures.
 
-In the hand-off of release 1.5 (run 33) every check passes: both LEF checks,
+In the hand-off of release 1.5 (run 34) every check passes: both LEF checks,
 the five Liberty checks (the partition at SS, FF and TT, the top at SS and FF)
 and the four resolved constraint checks. The largest difference between a view
 and its routed netlist is 0.030 ps on the partition, at the clock-to-output of
@@ -661,7 +659,7 @@ is nearest the mean at SS. How far this moves the port slacks at FF is not
 measured. The pin names are those of the routed netlist, and the files must be
 written again after any change to it.
 
-On the routed netlists of release 1.5 (run 33) all four resolved files pass
+On the routed netlists of release 1.5 (run 34) all four resolved files pass
 their check, with every port slack unchanged to 0.0001 ps.
 
 Left out of the views

@@ -176,5 +176,34 @@ changing no net.
 
 The partition's power in its own sign-off moved from 12.41 to 12.39 mW with
 the same layout, because the bench's vectors moved its first ring write from
-q+2 to q+4. Run 33 is not a clean clone, and no clean-clone ``make release``
-of release 1.5 has been run.
+q+2 to q+4. Run 33 is not a clean clone; run 34 below is.
+
+Run 34: the release from a clean clone
+--------------------------------------
+
+``make release THREADS=14`` ran in a fresh clone of commit ``858f55f`` with
+an empty ``build/``, from 05:10:24 to 08:06:15 UTC (2 h 56 min), and ended
+with exit status 0. No flow change was needed. The top's placement, tree,
+global route, detailed route, spares and ``divider-top`` databases are byte
+for byte those of runs 32 and 33, the GDS of both levels differs from run
+33's only in its time stamps and the SPEF only in its date line, and the own
+flat timing and clock reports are equal to run 33's. The run rewrote
+``runs/signoff.csv`` equal to the committed record, and ``make pictures`` and
+``make pin-maps`` on its build rewrote the committed pictures and pin tables
+unchanged. Every figure of the table above is therefore also run 34's; only
+the sign-off checks' times and which test first caught a mutant differ.
+
+.. code-block:: text
+
+   jc_subcarrier: 15 figures, 0 differ
+   layout check against runs/release_1_2_layout.json: PASS
+   SIGNOFF PASS jc_subcarrier: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat timing: PASS   clock report: PASS   floorplan figures: PASS
+   XCHECK PASS: known after reset with div_sync, unknown without it, STATUS unknown without it and a ring reset, as expected
+   RESET SPREAD PASS: 364 runs, every active set whole and every STATUS current
+   scan shift: PASS (4 partition chains), scan shift: PASS (20 top chains)
+   spare cells: 304 in 19 clusters, 1.23% of the top cells
+   manifest of 40 files: build/handoff/manifest.csv (commit 858f55f, no file changed)
+   SIGNOFF PASS jc_subcarrier: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -412,3 +412,13 @@ The records named in the last column give the reports and the diagnosis.
      - 0
      - top 3,259 um2
      - Ring node reset of release 1.4, "Run 33: the release"
+   * - 34
+     - both, release 1.5: clean ``make release`` of ``858f55f``
+     - whole sign-off and ``--release``
+     - partition +24.4, top +45.4
+     - 0
+     - partition +8.5, top +15.2
+     - 0
+     - 0
+     - top 3,259 um2
+     - Ring node reset of release 1.4, "Run 34: the release from a clean clone"

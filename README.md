@@ -18,7 +18,7 @@ partitions stacked on the east side, lane registers along the east edge. The
 routed pictures are `runs/*_routed.png`, the placement pictures with the units
 told apart `runs/*_placement.png` (keys in `runs/*_placement.txt`), the
 global-route congestion `runs/*_congestion.png`, and `runs/jc_top_spares.png`
-marks the spare clusters. All are by `make pictures` on the build of run 33;
+marks the spare clusters. All are by `make pictures` on the build of run 34;
 the partition's pictures are of its release 1.2 layout, byte for byte those of
 run 25.
 
@@ -36,30 +36,23 @@ asserted (row RD-6). The partition is unchanged, and `make partition-check`
 finds its layout, GDS, LEF and Liberty views equal to run 25's in all 15
 figures.
 
-The top's flow has a new stage, `divider-top`, which measures the divide-by-4
-flop's crossings on the routed top and adds delay ahead of its early clock tap
-(run record "Ring node reset of release 1.4"). Without it the first layout,
-run 31, failed the own clock report with a mean pair skew of -33.3 ps at SS.
-
-Release 1.5 is signed off by run 33, `make release THREADS=14` in the working
-folder at commit `fe20421`, from 02:46:49 UTC (section "Run 33" of that run
-record). Both levels end their whole sign-off runs with records and `signoff
-run --release` in SIGNOFF PASS, and the own flat timing, clock report,
-floorplan figures, four-state check, reset spread simulation, scan shift of
-every chain, every bad case and every hand-off check pass. `signoff/pending`
-is empty. Run 33 is not a clean clone: its top stages up to the spare cells
-were built by run 32, a clean clone of `dcc4d07` that was stopped in the
-routed ECO, and copied over with stamps over equal inputs. A clean-clone
-`make release` of this release has not been run and stays open.
+Release 1.5 is signed off by run 34, `make release THREADS=14` from a clean
+clone of commit `858f55f`, from 05:10:24 to 08:06:15 UTC with exit status 0
+(run record "Ring node reset of release 1.4", section "Run 34"). Both levels
+end their whole sign-off runs with records and `signoff run --release` in
+SIGNOFF PASS, and the own flat timing, clock report, floorplan figures,
+four-state check, reset spread simulation, scan shift of every chain, every
+bad case and every hand-off check pass. The hand-off manifest names commit
+`858f55f` for all 40 files, with no file changed in the checkout.
+`signoff/pending` is empty.
 
 The change CR-1 ECO flow that built release 1.3 on release 1.2's routed top
 (`flow/start.mk`, `flow/cr1.mk`, `flow/scripts/top/cr1_eco.tcl`,
 `eco/cr1_patch.tcl`, `tests/release_vectors.py`) is kept in the tree outside
-the build and CI. It runs at commit `85e1589` (`git checkout 85e1589` and
-`make release THREADS=14`), which builds release 1.3. Release 1.4 is built
-from commit `eb72c5d` the same way.
+the build and CI. It runs at commit `85e1589`, whose `make release
+THREADS=14` builds release 1.3.
 
-| Target | Limit | Measured (run 33) | Source |
+| Target | Limit | Measured (run 34) | Source |
 |---|---|---|---|
 | Throughput | 16 samples per core cycle | 16 | sign-off bench, workload test |
 | Pilot pin to partition port | at most 9 clk_d4 cycles | 8.25 (33 core cycles) | specification, Latency |
@@ -109,8 +102,9 @@ placement with the flow gate and the floorplan check, writes early partition
 views from that placement, synthesizes the top on them, and runs `signoff run
 --early` on the placed partition and on the top's synthesized netlist. It also
 runs the scan shift simulation on the partition's chains with its broken-chain
-case, and the partition GDS merge case. It takes about ten minutes on eight threads.
-`.ci/run` installs what it needs and calls it.
+case, and the partition GDS merge case. It takes about 15 minutes on eight
+threads (15 min 19 s in the CI run of commit `858f55f`). `.ci/run` installs
+what it needs and calls it.
 
 Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform in
