@@ -102,9 +102,10 @@ placement with the flow gate and the floorplan check, writes early partition
 views from that placement, synthesizes the top on them, and runs `signoff run
 --early` on the placed partition and on the top's synthesized netlist. It also
 runs the scan shift simulation on the partition's chains with its broken-chain
-case, and the partition GDS merge case. It takes about 15 minutes on eight
-threads (15 min 19 s in the CI run of commit `858f55f`). `.ci/run` installs
-what it needs and calls it.
+case, and the partition GDS merge case. It takes 11 to 16 minutes on eight
+threads (919 s in the CI run of commit `858f55f`, 676 s for `.ci/run` in a
+clean clone of `633012f` with an empty HOME). `.ci/run` installs what it needs
+and calls it.
 
 Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform in
