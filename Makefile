@@ -23,14 +23,14 @@ TOP_ECO_HOLD_MARGIN ?= 10
 PART_CONFIG := flow/jc_subcarrier/config.mk
 TOP_CONFIG := flow/jc_top/config.mk
 
-.PHONY: ci test lock vectors model-test xcheck bench bench-part bench-top mutants \
+.PHONY: ci test lock vectors model-test xcheck farrow-orders bench bench-part bench-top mutants \
 	synth-part place-part gpl-part views-part views-part-early floorplan-check early-part reset-spread \
 	scan-part scan-top scan-case synth-top early-top partition-check clean \
 	flat-timing clock-report floorplan-figures own-inputs own-cases own-checks gds-case pictures signoff handoff \
 	flat-timing-case clock-report-case floorplan-figures-case scan-part-final divider-paths release
 
 # the test command
-ci: lock model-test vectors xcheck reset-spread bench mutants gpl-part floorplan-check scan-part scan-case early-part views-part-early synth-top early-top gds-case
+ci: lock model-test vectors xcheck farrow-orders reset-spread bench mutants gpl-part floorplan-check scan-part scan-case early-part views-part-early synth-top early-top gds-case
 
 gds-case:
 	sh tests/run_gds_partition_case.sh
@@ -51,6 +51,11 @@ vectors:
 
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
+
+# the partition at its ports at FARROW_ORDER 1, 2 and 3 against the model built at each order,
+# and the one-line faults of tests/cases/partition/farrow_bad, each of which must make it fail
+farrow-orders:
+	$(PYTHON) tests/run_farrow_orders.py --out $(BUILD)/bench/farrow_orders
 
 # asynchronous reset assertion reaching the ring node's and the core's registers at different edges
 reset-spread:
