@@ -445,3 +445,12 @@ bench that refers inside the design, so it was not kept. The release latency of 
        until it sees the acknowledge, and the acknowledge is raised at the
        first copy either way, so every copy is the same word and STATUS cannot
        differ.
+
+The sign-off bench and the mutant runs of both levels elaborate the partition
+at its built ``FARROW_ORDER``, 1, so they never reach the order-2 and order-3
+forms of the Farrow interpolator (specification, Farrow interpolator). The
+Farrow order bench of the test command runs ``jc_subcarrier`` at its ports at
+each of the three orders against the reference model built at the same order.
+Two one-line faults of those forms are its bad cases, and each must make it
+fail: the order-2 output register never loaded, and the order-3 coefficient C3
+weighing x[n] - x[n+1] by 4 instead of 3.

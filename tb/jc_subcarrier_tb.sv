@@ -129,10 +129,10 @@ module jc_subcarrier_tb #(
       $display("FARROW BENCH FAIL: order %0d, %0d mismatching cycles of %0d compared", FARROW_ORDER, mismatches,
                cycles - compare_start);
     else if (words != words_expected)
-      $display("FARROW BENCH ERROR: order %0d compared %0d lane words, the vectors hold %0d", FARROW_ORDER, words,
+      $display("FARROW BENCH ERROR: order %0d compared %0d valid lane cycles, the vectors hold %0d", FARROW_ORDER, words,
                words_expected);
     else
-      $display("FARROW BENCH PASS: order %0d, %0d cycles compared, %0d lane words", FARROW_ORDER,
+      $display("FARROW BENCH PASS: order %0d, %0d cycles compared, %0d valid lane cycles", FARROW_ORDER,
                cycles - compare_start, words);
     $finish;
   end

@@ -95,17 +95,30 @@ The test command is
     make ci
 
 It checks the locked limits, runs the reference model's tests, generates the
-testbench vectors from the model, runs the four-state Icarus check and the
-reset spread simulation, runs `signoff run --only lock,design,bench` on both
-levels and coverage and mutants on the top, takes the partition through global
-placement with the flow gate and the floorplan check, writes early partition
-views from that placement, synthesizes the top on them, and runs `signoff run
---early` on the placed partition and on the top's synthesized netlist. It also
-runs the scan shift simulation on the partition's chains with its broken-chain
-case, and the partition GDS merge case. It takes 11 to 16 minutes on eight
-threads (919 s in the CI run of commit `858f55f`, 676 s for `.ci/run` in a
-clean clone of `633012f` with an empty HOME). `.ci/run` installs what it needs
-and calls it.
+testbench vectors from the model, runs the four-state Icarus check, the Farrow
+order bench and the reset spread simulation, runs `signoff run --only
+lock,design,bench` on both levels and coverage and mutants on the top, takes
+the partition through global placement with the flow gate and the floorplan
+check, writes early partition views from that placement, synthesizes the top
+on them, and runs `signoff run --early` on the placed partition and on the
+top's synthesized netlist. It also runs the scan shift simulation on the
+partition's chains with its broken-chain case, and the partition GDS merge
+case. It takes 11 to 17 minutes on eight threads (919 s in the CI run of
+commit `858f55f`; 676 s and 1,021 s for `.ci/run` in clean clones of `633012f`
+and `1dda034` with an empty HOME). `.ci/run` installs what it needs and calls
+it.
+
+The Farrow order bench (`make farrow-orders`, `tests/run_farrow_orders.py`)
+builds `jc_subcarrier` at `FARROW_ORDER` 1, 2 and 3 with Icarus and runs it
+at its ports (`tb/jc_subcarrier_tb.sv`) against the reference model built at
+the same order, on the stimulus of `tests/cases/partition/farrow_orders.py`.
+The sign-off bench and its mutant runs elaborate the partition only at its
+built order, 1. Each bad case in `tests/cases/partition/farrow_bad/` changes
+one line of `jc_farrow` in a copy of the RTL and must make the bench fail:
+the order-2 output register never loaded, and the order-3 coefficient C3
+weighing x[n] - x[n+1] by 4 instead of 3. In the `.ci/run` of `1dda034` all
+3,188 compared cycles matched at each order, 3,022 of them with a valid lane
+word, and the two bad cases failed in 3,022 and 1,712 of those cycles.
 
 Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform in
@@ -150,7 +163,7 @@ release THREADS=14`.
 | rtl/ | SystemVerilog of both levels, one module per file |
 | sim/ | simulation model of the SRAM macro on its real ports |
 | model/ | bit- and cycle-accurate Python reference model |
-| tb/, tests/ | testbench, vector generator and run definitions, model tests, four-state check, own checks' bad inputs |
+| tb/, tests/ | top and partition testbenches, vector generators and run definitions, model tests, four-state check, own checks' bad inputs |
 | constraints/ | SDC for each level and mode, and the partition's views SDC |
 | flow/ | flow configuration and hook scripts for each level |
 | scripts/ | own checks, measurement scripts and build utilities |
