@@ -1,8 +1,8 @@
 """Stimulus at the ports of jc_subcarrier for the Farrow order bench.
 
 The same stimulus runs at FARROW_ORDER 1, 2 and 3. The timing offset takes its whole range of
-[-1024, 1023] (specification, Farrow interpolator), with both ends and 0 among the draws, and
-changes at every strobe. The samples are random full-scale bytes, slow sines, a full-scale
+[-1024, 1023] (specification, Farrow interpolator), with both ends and 0 among the draws, and is
+drawn anew at every strobe. The samples are random full-scale bytes, slow sines, a full-scale
 alternation and small random values; the full-scale stretches take the order-2 and order-3
 forms beyond the sample range into saturation. Valid has random gaps in one stretch, and a
 second div_sync moves the divider phase late in the run.
@@ -14,7 +14,7 @@ import random
 CYCLES = 3200
 RESET_END = 10
 SYNC_AT = 3
-SECOND_SYNC_AT = 2601
+SECOND_SYNC_AT = 2602
 STROBE_FIRST = 13
 SAMPLES_FIRST = 20
 COMPARE_START = 12
