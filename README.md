@@ -104,8 +104,8 @@ on them, and runs `signoff run --early` on the placed partition and on the
 top's synthesized netlist. It also runs the scan shift simulation on the
 partition's chains with its broken-chain case, and the partition GDS merge
 case. It takes 11 to 17 minutes on eight threads (919 s in the CI run of
-commit `858f55f`; 676 s and 1,021 s for `.ci/run` in clean clones of `633012f`
-and `1dda034` with an empty HOME). `.ci/run` installs what it needs and calls
+commit `858f55f`; 676 s and 1,007 s for `.ci/run` in clean clones of `633012f`
+and `ebd56bb` with an empty HOME). `.ci/run` installs what it needs and calls
 it.
 
 The Farrow order bench (`make farrow-orders`, `tests/run_farrow_orders.py`)
@@ -116,9 +116,9 @@ The sign-off bench and its mutant runs elaborate the partition only at its
 built order, 1. Each bad case in `tests/cases/partition/farrow_bad/` changes
 one line of `jc_farrow` in a copy of the RTL and must make the bench fail:
 the order-2 output register never loaded, and the order-3 coefficient C3
-weighing x[n] - x[n+1] by 4 instead of 3. In the `.ci/run` of `1dda034` all
+weighing x[n] - x[n+1] by 4 instead of 3. In the `.ci/run` of `ebd56bb` all
 3,188 compared cycles matched at each order, 3,022 of them with a valid lane
-word, and the two bad cases failed in 3,022 and 1,712 of those cycles.
+word, and the two bad cases failed in 3,022 and 1,711 of those cycles.
 
 Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform in
